@@ -320,9 +320,9 @@ requests meet".
    * - 0x000C
      - FORGET_SHIFT
      - RW
-     - 0
-     - 3:0 forgetting shift of the later release
-     - never in this release
+     - 9
+     - 3:0 covariance forgetting shift ``f``, 1 to 11
+     - next window boundary
    * - 0x000D
      - IRQ_ENABLE
      - RW
@@ -483,8 +483,9 @@ requests meet".
 Configuration
 ~~~~~~~~~~~~~
 
-A write to WINDOW_HOPS, ITERATIONS or FLOOR_RANK is checked against the
-register file's current values and rejected if it is out of range. The
+A write to WINDOW_HOPS, ITERATIONS, FLOOR_RANK or FORGET_SHIFT is checked
+against the register file's current values and rejected if it is out of
+range. The
 register then keeps its value, IRQ_STATUS bit 5 is set and CNT_REJECTED
 counts once. The rules are:
 
@@ -492,22 +493,26 @@ counts once. The rules are:
 - ITERATIONS must lie from 1 to 15 with ``Wmin(ITERATIONS)`` no more than
   WINDOW_HOPS.
 - FLOOR_RANK must lie from 1 to 32.
+- FORGET_SHIFT must lie from 1 to 11. A larger shift could overflow the
+  48-bit covariance accumulators (see the specification's covariance
+  accumulator section).
 
 ``Wmin(N) = 23 + 8 (N + 1) + 4`` hops is derived in the specification, so
 the shortest window is 43 hops with one iteration and 67 with the default
 four. Other registers accept every value. A write with bits set outside
-its fields is rejected only for these three registers.
+its fields is rejected only for these four registers.
 
-WINDOW_HOPS and ITERATIONS are sampled at the window boundary, and a
-solve of window ``k`` uses the iteration count of window ``k + 1``. The
+WINDOW_HOPS, ITERATIONS and FORGET_SHIFT are sampled at the window
+boundary, and a solve of window ``k`` uses the iteration count of window
+``k + 1``. Every hop of a window updates the covariance with that window's
+forgetting shift. The
 thresholds, the floor rank and the overrides are sampled when the detector
 starts its decision for the next window, 391 core clocks before that
 window's boundary. ANT_ENABLE is sampled once per hop. An antenna whose
 enable bit is 0 is invalid in the same way as one on a lost card. Its
 samples are zero, it leaves the covariance, and it is zero at the
 projection output. AB_OFFSET is used only while the core waits to align after a
-device or core reset. FORGET_SHIFT reads back as written and has no other
-effect in this release. CAPTURE_CTRL is read by the capture in every clock
+device or core reset. CAPTURE_CTRL is read by the capture in every clock
 and must only be written while the capture is idle or stopped.
 
 The decision for window 0 is made from zero energies while hop 0 passes

@@ -376,36 +376,147 @@ accepts every decision finishes in the two hops before its boundary.
 Covariance accumulator
 ----------------------
 
-For every slot ``s`` holding band ``b`` in window ``k`` the accumulator
-forms the upper triangle of the Hermitian covariance of the band vectors
-``x = X[h][b]`` over the hops of the window, for ``0 <= i <= j <= 15``::
+For every slot ``s`` holding band ``b`` the accumulator keeps the upper
+triangle of the Hermitian covariance of the band vectors ``x = X[h][b]``
+with exponential forgetting. In every hop ``h`` of a window in which the
+slot is used, each entry ``(i, j)``, ``0 <= i <= j <= 15``, becomes::
 
-   R[i][j] = sum(x[i] * conj(x[j]) for h in window k)
+   R[i][j] <- R[i][j] - (R[i][j] >>> f) + x[i] * conj(x[j])
 
-with real part ``xi_r xj_r + xi_i xj_i`` and imaginary part
-``xi_i xj_r - xi_r xj_i``, each a 37-bit product summed into a 48-bit
-accumulator. A window holds at most 4,095 hops, so the sum cannot exceed
-47 bits plus sign. Entry ``(i, j)`` is number ``e = i * 16 - i * (i - 1) / 2
-+ (j - i)`` of the slot.
+The product has real part ``xi_r xj_r + xi_i xj_i`` and imaginary part
+``xi_i xj_r - xi_r xj_i``, each exact in 37 bits. ``>>>`` is an arithmetic
+shift, a floor, applied to the real and imaginary parts separately, and
+each part is a 48-bit two's complement accumulator. Entry ``(i, j)`` is
+number ``e = i * 16 - i * (i - 1) / 2 + (j - i)`` of the slot. The
+covariance of window ``k`` is the store's value after the last hop of
+window ``k``. It is the one that is read out, solved and applied from
+window ``k + 2``, as before.
 
-The store is double buffered by window parity. The first hop of a window
-writes the product without adding, so no clearing pass is needed. The six
-lanes take the entries of a slot in a fixed order: lane ``n`` takes the
-entries ``e`` with ``e mod 6 = n``, so lanes 0 to 3 take 23 entries and
-lanes 4 and 5 take 22, and each lane owns one bank. Entry ``e`` of slot
-``s`` in the half of window parity ``p`` is word ``256 p + 32 s + floor(e / 6)``
-of bank ``e mod 6``. A slot's entries are
-touched once a hop, at least 23 clocks apart, so the read-modify-write
-pipeline needs no forwarding. The finished half is read out in the eight
-idle clocks of each hop, one word per bank per idle clock, which takes 23
-hops, and goes to the eigen domain with the window number, the slot bands
-and the window mask.
+The shift ``f`` is FORGET_SHIFT, sampled at the window boundary like the
+window length, so a new value takes effect at the next window boundary.
+It may be 1 to 11, and the register file rejects any other value. A new
+value needs no fresh start, because the solver scales every slot by its
+largest diagonal entry. The reset value is 9, which gives a time constant
+of ``2**9 = 512`` hops (1.07 ms), close to the 480-hop (1 ms) default
+window, so the covariance averages about as much noise as the block window
+of the first release did. The performance bars are measured at this value.
 
-The forgetting option of the later release replaces the sum by
-``R <- R - (R >>> f) + x x^H`` every hop. A per-slot fresh flag, set when a
-slot is assigned a new band or the valid mask changes, then makes the first
-touch write ``x x^H`` without reading. This release implements the block
-window only, and the forgetting shift register reads back as written.
+Snapshot and double buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store is double buffered by window parity, and the window of parity
+``p`` writes the half of parity ``p``. In the first hop of a window, the
+touch of each entry reads the half of the window that has just ended and
+writes its own half. Every later hop reads and writes its own half. The
+finished half is therefore frozen for the whole of the next window and is
+read out unchanged. The read and write addresses of one touch differ only
+in the parity bit. A slot that is not used in a window is not touched,
+and its entries in that window's half are left as they were.
+
+Fresh start
+~~~~~~~~~~~
+
+Nothing else clears an entry. A used slot is fresh in window ``k + 1``
+when:
+
+- it holds a band that it did not hold in window ``k``, which covers a
+  slot reassigned to another band and a slot that was unused in window
+  ``k``, or
+- the valid mask of the first hop of window ``k + 1`` contains an antenna
+  that the window mask of window ``k`` excluded (an antenna returned or
+  was enabled), which makes every used slot fresh, or
+- window ``k + 1`` is the first window after alignment. The window mask
+  before it counts as empty, so this is the second rule, and the slot
+  table is empty before it, so every used slot is also new.
+
+The first touch of a fresh slot writes ``x x^H`` without reading. A slot
+that is fresh is exactly a new slot in the sense of the detector, unless
+the second rule alone made it fresh. An antenna that drops out needs no
+fresh start, because the window mask removes its row and column, and the
+other antennas keep a continuous history. An eigen reset does not touch the
+covariance. A decision that is late leaves the slot table with no slot
+new, so only the second rule can make a slot fresh at that boundary.
+
+The detector's ranking puts slot holders before every other unforced
+candidate and a band keeps its slot number while it holds a slot, so a
+band that stays flagged is never moved to another slot and never loses its
+history or its null. If it moved, the slot it left would pass it through
+until a vector computed for it arrived, and the new slot would start fresh,
+for two windows (about 2 ms) although the band stayed flagged.
+
+Range
+~~~~~
+
+A product part ``p`` lies from ``-2**35`` to ``2**35``. The largest is the
+diagonal of a band sample at ``(-2**17, -2**17)``. With ``R = q 2**f + r``,
+``0 <= r < 2**f``, one update gives ``q (2**f - 1) + r + p``, so::
+
+   -2**(35 + f) <= R <= (2**35 + 1) 2**f - 1
+
+holds for every part once it holds, and a fresh start begins inside it.
+For ``f = 11`` the upper bound is ``2**46 + 2047``, inside the 48-bit range.
+For ``f = 12`` it is ``2**47 + 4095``, and a constant full-scale diagonal
+reaches ``2**47`` after about 25 time constants (101,723 hops), which wraps. That is why
+11 is the largest shift. A change of FORGET_SHIFT cannot overflow either.
+A larger shift raises the bound. After a smaller one, a part above the new
+bound has ``q >= 2**35 + 1 > p`` and falls every hop until it is inside.
+
+Bias and silence
+~~~~~~~~~~~~~~~~
+
+The gain of the recursion is ``2**f``. With the floor, a part settles in
+``[2**f p, 2**f p + 2**f - 1]`` for a constant product ``p``, and for a
+varying one it settles about ``2**(f - 1)`` above ``2**f`` times the mean
+product, which is half an LSB of a product on every part of every entry.
+That bias is a fixed matrix added to the covariance. It moves the
+suppression of a 30 dB interferer below 25 dB only when the interferer is
+under about 7 LSB squared per antenna in its band, far below any level the
+detector flags.
+
+With a zero input a positive part below ``2**f`` never decays, because its
+shift is zero, and a negative part rises by one a hop until it reaches
+zero. An antenna that goes silent therefore keeps a residue of up to
+``2**f - 1`` in the positive parts of its row and column. That only
+matters while it is valid and silent. An invalid antenna is removed by the
+window mask.
+
+Timing of the null
+~~~~~~~~~~~~~~~~~~
+
+After ``n`` hops, the weight of an earlier covariance in the store is
+``(1 - 2**-f)**n``, about ``exp(-n / 2**f)``. An interferer that changes
+direction at the start of window ``k`` in a band that stays flagged, with
+the same power and ``|a^H b|**2 = 0.5`` between the two directions, leaves
+the old direction with a weight of 0.39, 0.15 and 0.06 at the ends of
+windows ``k``, ``k + 1`` and ``k + 2`` at ``f = 9`` and ``W = 480``. The
+vectors of those windows suppress the new direction by about 11, 21 and
+30 dB, so the band is nulled to 25 dB from window ``k + 4`` (4 to 5 ms
+after the change). The block window of the first release nulled it from
+window ``k + 2`` (2 to 3 ms). No requirement bounds this delay, and the
+performance record gives the model's figure.
+
+A fresh slot holds only the hops since its fresh start, so a new band or a
+reassigned slot is nulled from the first hand-over of vectors computed for
+it, two windows after it was assigned, as with the block window. A card
+that is lost at hop 200 of window ``k`` and returns at hop 100 of window
+``k + 1`` makes every used slot fresh at window ``k + 2``, the first window
+whose mask holds it again, and its antennas are nulled from window
+``k + 4``. The other card keeps its null throughout, because the loss makes
+nothing fresh.
+
+Store layout
+~~~~~~~~~~~~
+
+The six lanes take the entries of a slot in a fixed order: lane ``n``
+takes the entries ``e`` with ``e mod 6 = n``, so lanes 0 to 3 take 23
+entries and lanes 4 and 5 take 22, and each lane owns one bank. Entry ``e``
+of slot ``s`` in the half of window parity ``p`` is word
+``256 p + 32 s + floor(e / 6)`` of bank ``e mod 6``. A slot's entries are
+touched once a hop, 192 clocks apart, so the read-modify-write pipeline
+needs no forwarding however deep it is. The finished half is read out in
+the eight idle clocks of each hop, one word per bank per idle clock, which
+takes 23 hops, and goes to the eigen domain with the window number, the
+slot bands and the window mask.
 
 Eigen solver
 ------------
