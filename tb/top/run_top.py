@@ -37,7 +37,7 @@ ERROR_WORD = 0xBAD0BAD0
 
 # registers the model takes as events, by word address
 MODEL_REGISTERS = {0x3: "window_hops", 0x4: "iterations", 0x5: "thresh_on", 0x6: "thresh_off",
-                   0x7: "floor_rank", 0x8: "force_on", 0x9: "force_off"}
+                   0x7: "floor_rank", 0x8: "force_on", 0x9: "force_off", 0xC: "forget_shift"}
 DETECTOR_REGISTERS = {"thresh_on", "thresh_off", "floor_rank", "force_on", "force_off"}
 RESET_NAMES = ["device", "core", "eigen", "link_a", "link_b"]
 
@@ -1824,6 +1824,302 @@ CHECKS = {
 
 
 CHECKS.update(MEET_CHECKS)
+
+
+# exponential forgetting
+
+def fresh_expected(model, window, previous):
+    """Slots that must start fresh in a window: new in the detector's table, or every used slot when the
+    window's first hop mask holds an antenna that the window before excluded or when it is the first window."""
+    slots = window.slots
+    returned = previous is None or bool((model.mask[window.start] & ~previous.mask).any())
+    return [bool(slots.used[s] and (slots.new[s] or returned)) for s in range(8)]
+
+
+def check_fresh_rule(check, ctx):
+    """The model's fresh slots in every window against the rule recomputed from its slot tables and masks."""
+    windows = fresh = 0
+    for segment in ctx.segments:
+        model = getattr(segment, "model", None)
+        if model is None:
+            continue
+        previous = None
+        for window in model.windows:
+            want = fresh_expected(model, window, previous)
+            got = [bool(f) for f in window.fresh]
+            check.require(got == want, f"segment {segment.index} window {window.number}: fresh slots "
+                                       f"{[s for s in range(8) if got[s]]}, {[s for s in range(8) if want[s]]} expected")
+            windows += 1
+            fresh += sum(got)
+            previous = window
+    if check.require(windows, "no model window to judge the fresh rule on"):
+        check.note(f"{fresh} fresh slot starts in {windows} model windows, as the fresh rule gives")
+
+
+def check_expected_fresh(check, ctx):
+    """Fresh flags of named slots in named windows of the last alignment."""
+    model = getattr(ctx.segments[-1], "model", None) if ctx.segments else None
+    for window, slot, fresh in ctx.case.get("expect_fresh", []):
+        if check.require(model is not None and len(model.windows) > window, f"model window {window} missing"):
+            got = bool(model.windows[window].fresh[slot])
+            check.require(got == fresh, f"model window {window}: slot {slot} {'is' if got else 'is not'} fresh")
+
+
+def check_forget_shifts(check, ctx):
+    """FORGET_SHIFT in force in the model, window by window, against the windows the writes were meant for."""
+    for index, number, shift in ctx.case["expect_forget_shifts"]:
+        model = getattr(ctx.segments[index], "model", None) if len(ctx.segments) > index else None
+        if check.require(model is not None and len(model.windows) > number,
+                         f"alignment {index}: model window {number} missing"):
+            got = model.windows[number].forget_shift
+            check.require(got == shift, f"alignment {index} window {number}: forgetting shift {got}, {shift} expected")
+    for segment in ctx.segments:
+        model = getattr(segment, "model", None)
+        if model is not None:
+            check.note(f"alignment {segment.index}: shifts by window " + " ".join(str(w.forget_shift) for w in model.windows))
+
+
+def tone_power(values, first, band):
+    """Power of a tone at the centre of `band`, summed over antennas, in samples (antennas, n, 2) from `first`."""
+    z = values[..., 0].astype(float) + 1j * values[..., 1].astype(float)
+    phase = np.exp(-2j * math.pi * band * (first + np.arange(values.shape[1])) / 32)
+    return float((np.abs(z @ phase) ** 2).sum())
+
+
+def suppression_db(check, ctx, segment, window, band, antennas):
+    """Tone suppression at the pins over the output hops of a window that no hop of another window reaches."""
+    first = 16 * (window.start + 8) + OUTPUT_OFFSET
+    last = 16 * (window.start + window.length) + OUTPUT_OFFSET
+    missing = [j for j in range(first, last) if j not in segment.received]
+    if not check.require(not missing and window.length > 16,
+                         f"window {window.number}: {len(missing)} of its output samples not received"):
+        return None
+    output = np.stack([segment.received[j] for j in range(first, last)], axis=1)[antennas]
+    source = ctx.pins[antennas, segment.n0 + first - PROTOTYPE_DELAY:segment.n0 + last - PROTOTYPE_DELAY]
+    return 10 * math.log10(tone_power(source, first, band) / max(tone_power(output, first, band), 1e-9))
+
+
+def slot_words(check, logs, number):
+    values = logs.read_values(f"slots_{number}")
+    check.require(len(values) == 8, f"SLOT_0 to SLOT_7 of window {number}: {len(values)} words read")
+    return values if len(values) == 8 else None
+
+
+def hops_nulled(model, window, slot):
+    hops = model.nulled_slots[window.start:window.start + window.length]
+    return (hops >> slot) & 1 != 0
+
+
+def check_reassign_fresh(check, ctx):
+    """A slot left by a strong band and taken by another starts fresh, and the new band is nulled from the
+    hand-over of the first vectors computed for it, two windows after it took the slot."""
+    spec = ctx.case["reassign"]
+    segment = ctx.segments[-1] if ctx.segments else None
+    model = getattr(segment, "model", None)
+    if not check.require(model is not None, "no model run"):
+        return
+    slot, old, new = spec["slot"], spec["from_band"], spec["to_band"]
+    windows = model.windows
+    taken = [w.number for w in windows if w.slots.used[slot] and w.slots.band[slot] == new]
+    if not check.require(taken, f"band {new} never holds slot {slot}"):
+        return
+    k = taken[0]
+    check.require(k == spec["window"], f"band {new} takes slot {slot} in window {k}, window {spec['window']} planned")
+    if not check.require(k >= 1 and len(windows) > k + 3, f"windows {k - 1} to {k + 2} not all in the run"):
+        return
+    before = windows[k - 1].slots
+    check.require(before.used[slot] and before.band[slot] == old,
+                  f"slot {slot} does not hold band {old} in window {k - 1}, so it is not reassigned")
+    check.require(bool(windows[k].fresh[slot]), f"slot {slot} is not fresh in window {k}")
+
+    # passes through until its own vectors arrive, then nulled in every hop
+    for number, nulled in ((k, False), (k + 1, False), (k + 2, True)):
+        hops = hops_nulled(model, windows[number], slot)
+        check.require(hops.all() if nulled else not hops.any(),
+                      f"window {number}: slot {slot} nulled in {int(hops.sum())} of {len(hops)} hops, "
+                      f"{'all' if nulled else 'none'} expected")
+    applied = windows[k + 2].applied
+    check.require(applied is not None and applied.window == k and applied.valid[slot] and applied.band[slot] == new,
+                  f"window {k + 2} does not apply a valid vector of window {k} for band {new} in slot {slot}")
+
+    # SLOT register: new in window k, held but not nulled in k + 1, nulled in k + 2
+    for number, flags in ((k, 0x500), (k + 1, 0x100), (k + 2, 0x300)):
+        values = slot_words(check, ctx.logs, number)
+        if values is not None:
+            check.require(values[slot] & 0x71F == flags | new,
+                          f"SLOT_{slot} in window {number} reads {values[slot]:#06x}, {flags | new:#06x} expected")
+
+    # at the pins the new band's interferer passes in window k + 1 and is suppressed in k + 2
+    every = np.arange(ANTENNAS)
+    passed = suppression_db(check, ctx, segment, windows[k + 1], new, every)
+    nulled = suppression_db(check, ctx, segment, windows[k + 2], new, every)
+    if passed is not None and nulled is not None:
+        check.note(f"band {new} in slot {slot} from window {k}: interferer {passed:.1f} dB down in window {k + 1}, "
+                   f"{nulled:.1f} dB in window {k + 2}")
+        check.require(passed <= spec["max_pass_db"], f"band {new} already {passed:.1f} dB down in window {k + 1}")
+        check.require(nulled >= spec["min_suppression_db"], f"band {new} only {nulled:.1f} dB down in window {k + 2}")
+
+
+def held_bands(values):
+    return {v & 0x1F: s for s, v in enumerate(values) if v & 0x100}
+
+
+def check_slot_keeping(check, ctx):
+    """No band that stays slotted changes slot, in the model and in SLOT_0 to SLOT_7 read every window, the slot
+    that a band leaves starts fresh with the band that takes it, and the bands that stay keep their null."""
+    spec = ctx.case["slot_keep"]
+    segment = ctx.segments[-1] if ctx.segments else None
+    model = getattr(segment, "model", None)
+    if not check.require(model is not None, "no model run"):
+        return
+    windows = model.windows
+    tables = [{w.slots.band[s]: s for s in range(8) if w.slots.used[s]} for w in windows]
+    for number in range(1, len(windows)):
+        for band in set(tables[number - 1]) & set(tables[number]):
+            check.require(tables[number - 1][band] == tables[number][band],
+                          f"model: band {band} moves from slot {tables[number - 1][band]} to "
+                          f"{tables[number][band]} in window {number}")
+
+    # registers read every window
+    read = []
+    for number in range(spec["first_read"], len(windows)):
+        if not ctx.logs.read_values(f"slots_{number}"):
+            break
+        values = slot_words(check, ctx.logs, number)
+        if values is None:
+            continue
+        held = held_bands(values)
+        check.require(held == tables[number], f"window {number}: SLOT registers hold {held}, the model {tables[number]}")
+        if read:
+            last = read[-1]
+            for band in set(last) & set(held):
+                check.require(last[band] == held[band], f"window {number}: band {band} moves from slot "
+                                                        f"{last[band]} to {held[band]} in the SLOT registers")
+        read.append(held)
+    check.require(len(read) >= spec["min_reads"], f"SLOT registers read in {len(read)} windows")
+
+    # the hand-over of one slot
+    k, left, entered = spec["window"], spec["left"], spec["entered"]
+    if not check.require(len(windows) > k + 3, f"window {k + 2} not complete in the run"):
+        return
+    slot = tables[k - 1].get(left)
+    check.require(slot is not None and tables[k].get(entered) == slot and left not in tables[k],
+                  f"band {entered} does not take band {left}'s slot {slot} in window {k}")
+    if slot is not None:
+        fresh = [s for s in range(8) if windows[k].fresh[s]]
+        check.require(fresh == [slot], f"window {k}: fresh slots {fresh}, only slot {slot} expected")
+        for number, nulled in ((k + 1, False), (k + 2, True)):
+            hops = hops_nulled(model, windows[number], slot)
+            check.require(hops.all() if nulled else not hops.any(),
+                          f"window {number}: band {entered} nulled in {int(hops.sum())} of {len(hops)} hops")
+    unslotted = [w.number for w in windows[:k] if (w.decision.unslotted >> entered) & 1]
+    check.note(f"band {entered} unslotted in windows {unslotted}, then takes slot {slot} of band {left} in window {k}")
+
+    # bands that stay flagged never lose their null
+    last = len(windows) - 2
+    for band in spec["staying"]:
+        slots = {tables[n].get(band) for n in range(spec["nulled_from"] - 2, last + 1)}
+        if not check.require(len(slots) == 1 and None not in slots, f"band {band} not held throughout"):
+            continue
+        held = slots.pop()
+        begin, end = windows[spec["nulled_from"]].start, windows[last].start + windows[last].length
+        hops = (model.nulled_slots[begin:end] >> held) & 1 != 0
+        check.require(hops.all(), f"band {band} in slot {held} passes through in {int((~hops).sum())} hops "
+                                  f"of windows {spec['nulled_from']} to {last}")
+        check.note(f"band {band} keeps slot {held} and is nulled in every hop of windows {spec['nulled_from']} to {last}")
+
+
+def check_card_return(check, ctx):
+    """A card lost in window k and back in window k + 1: nothing fresh until window k + 2, where every used slot
+    starts fresh, the other card nulled throughout, and the returning card nulled from window k + 4."""
+    spec = ctx.case["card_return"]
+    segment = ctx.segments[-1] if ctx.segments else None
+    model = getattr(segment, "model", None)
+    if not check.require(model is not None, "no model run"):
+        return
+    card = "AB".index(spec["card"])
+    bank = np.arange(8 * card, 8 * card + 8)
+    others = np.arange(8 * (1 - card), 8 * (1 - card) + 8)
+    present = model.mask[:, bank].all(axis=1)
+    lost = [h for h in range(1, len(present)) if present[h - 1] and not present[h]]
+    if not check.require(lost, f"card {spec['card']} never lost"):
+        return
+    back = [h for h in range(lost[0], len(present)) if present[h]]
+    if not check.require(back, f"card {spec['card']} never back"):
+        return
+    windows = model.windows
+    k = int(model.window[lost[0]])
+    check.note(f"card {spec['card']} lost at position {lost[0] - windows[k].start} of window {k} and back at "
+               f"position {back[0] - windows[model.window[back[0]]].start} of window {model.window[back[0]]}")
+    check.require(model.window[back[0]] == k + 1, f"card {spec['card']} back in window {model.window[back[0]]}, "
+                                                  f"window {k + 1} planned")
+    if not check.require(len(windows) > k + 6, f"window {k + 5} not complete in the run"):
+        return
+
+    # fresh only where the mask holds the card again
+    for number in range(k, k + 5):
+        used = [s for s in range(8) if windows[number].slots.used[s]]
+        fresh = [s for s in used if windows[number].fresh[s]]
+        want = used if number == k + 2 else []
+        check.require(used and fresh == want, f"window {number}: fresh slots {fresh} of used {used}, {want} expected")
+
+    # vectors in use leave the card out until those of window k + 2
+    for number in range(k + 2, k + 6):
+        applied = windows[number].applied
+        if check.require(applied is not None, f"window {number}: no vector set in use"):
+            has = bool(np.asarray(applied.mask)[bank].all())
+            check.require(has == (number >= k + 4), f"window {number}: vectors of window {applied.window} "
+                                                    f"{'hold' if has else 'leave out'} card {spec['card']}")
+
+    # the band's slot nulled in every hop, and the interferer suppressed at the pins
+    band = spec["band"]
+    slots = {windows[n].slots.holder(band) for n in range(k, k + 6)}
+    if not check.require(len(slots) == 1 and None not in slots, f"band {band} not held throughout"):
+        return
+    slot = slots.pop()
+    levels = []
+    for number in range(k, k + 6):
+        hops = hops_nulled(model, windows[number], slot)
+        check.require(hops.all(), f"window {number}: band {band} nulled in {int(hops.sum())} of {len(hops)} hops")
+        kept = suppression_db(check, ctx, segment, windows[number], band, others)
+        if kept is not None:
+            levels.append(f"{kept:.1f}")
+            check.require(kept >= spec["min_suppression_db"],
+                          f"window {number}: card {'AB'[1 - card]} only {kept:.1f} dB down")
+    check.note(f"card {'AB'[1 - card]}: interferer down " + ", ".join(levels) + f" dB in windows {k} to {k + 5}")
+    waiting = suppression_db(check, ctx, segment, windows[k + 3], band, bank)
+    nulled = suppression_db(check, ctx, segment, windows[k + 4], band, bank)
+    if waiting is not None and nulled is not None:
+        check.note(f"card {spec['card']}: interferer down {waiting:.1f} dB in window {k + 3} and {nulled:.1f} dB in "
+                   f"window {k + 4}")
+        check.require(waiting <= spec["max_pass_db"], f"card {spec['card']} already {waiting:.1f} dB down in "
+                                                      f"window {k + 3}")
+        check.require(nulled >= spec["min_suppression_db"], f"card {spec['card']} only {nulled:.1f} dB down in "
+                                                            f"window {k + 4}")
+
+    # ANT_VALID bits 31:16: the card is left out of the sets of windows k and k + 1, in use in k + 2 and k + 3.
+    # In window k + 1 the set in use is that of window k - 1, which holds the card, so the bits are clear.
+    pending = sum(1 << a for a in bank) << 16
+    for number in range(k + 1, k + 6):
+        values = ctx.logs.read_values(f"ant_valid_{number}")
+        if check.require(values, f"ANT_VALID not read in window {number}"):
+            want = 0xFFFF | (pending if number in (k + 2, k + 3) else 0)
+            check.require(values[-1] == want, f"window {number}: ANT_VALID reads {values[-1]:#010x}, "
+                                              f"{want:#010x} expected")
+
+
+FORGETTING_CHECKS = {
+    "forgetting_reassign": [check_reassign_fresh, check_status_reads, check_expected_reads],
+    "forgetting_slot_keep": [check_slot_keeping, check_status_reads],
+    "forgetting_card_loss": [check_card_return, check_expected_reads],
+    "forgetting_shift": [check_forget_shifts, check_meetings, check_expected_reads],
+    "forgetting_resets": [check_forget_shifts, check_resets],
+}
+CHECKS.update(FORGETTING_CHECKS)
+for name in ("card_loss", "dead_window", "slot_reassign"):
+    CHECKS[name].append(check_expected_fresh)
+for checks in CHECKS.values():
+    checks.append(check_fresh_rule)
 
 
 class Context:
