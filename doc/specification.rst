@@ -456,7 +456,7 @@ diagonal of a band sample at ``(-2**17, -2**17)``. With ``R = q 2**f + r``,
 holds for every part once it holds, and a fresh start begins inside it.
 For ``f = 11`` the upper bound is ``2**46 + 2047``, inside the 48-bit range.
 For ``f = 12`` it is ``2**47 + 4095``, and a constant full-scale diagonal
-reaches ``2**47`` after about 25 time constants (101,723 hops), which wraps. That is why
+reaches ``2**47`` after about 25 time constants (101,722 hops), which wraps. That is why
 11 is the largest shift. A change of FORGET_SHIFT cannot overflow either.
 A larger shift raises the bound. After a smaller one, a part above the new
 bound has ``q >= 2**35 + 1 > p`` and falls every hop until it is inside.

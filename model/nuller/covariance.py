@@ -1,7 +1,8 @@
-"""Covariance accumulator: Hermitian band products summed per slot over a window."""
+"""Covariance accumulator: Hermitian band products per slot with exponential forgetting."""
 import numpy as np
 
-from .params import ANTENNAS, BANDS, COV_LANES, ENTRIES, SLOTS, WINDOW_MAX
+from .params import (ACC_BITS, ANTENNAS, BANDS, COV_LANES, ENTRIES, FORGET_SHIFT_DEFAULT, SLOTS,
+                     WINDOW_MAX)
 
 STORE_WORDS = 512
 HALF_WORDS = 256
@@ -74,8 +75,42 @@ def bank_image(R, half):
     return words, written
 
 
+def forget(R, shift):
+    """R - (R >>> shift) on every part, the shift a floor."""
+    if shift < 0:
+        raise ValueError(f"forgetting shift {shift} is negative")
+    R = np.asarray(R, dtype=np.int64)
+    return R - (R >> min(int(shift), 63))
+
+
+ACC_MIN = -(1 << (ACC_BITS - 1))
+ACC_MAX = (1 << (ACC_BITS - 1)) - 1
+
+
+def check_range(R, slots=range(SLOTS)):
+    """Raise OverflowError where a part of R[slots] leaves the accumulator, which the RTL would wrap."""
+    R = np.asarray(R, dtype=np.int64)
+    outside = (R < ACC_MIN) | (R > ACC_MAX)
+    if outside.any():
+        row, entry, part = np.unravel_index(np.argmax(outside), R.shape)
+        raise OverflowError(f"slot {list(slots)[row]} entry {entry} part {part} would be "
+                            f"{int(R[row, entry, part])}, outside {ACC_BITS} bits")
+
+
 class Covariance:
-    def __init__(self):
+    """Store of eight slots, with the slot table and mask of the window in progress.
+
+    band, used and mask describe the current window (mask is the AND over its
+    hops so far) and fresh says which slots restarted at its first hop. Before
+    the first hop after a reset they stand for an empty previous window, so
+    every used slot starts fresh.
+    """
+
+    def __init__(self, fresh_start=True):
+        # fresh_start=False keeps every history across reassignments and mask
+        # changes. It is not the specified behaviour and serves only to show
+        # what the fresh start gains.
+        self.fresh_start = fresh_start
         self.reset()
 
     def reset(self):
@@ -83,18 +118,39 @@ class Covariance:
         self.mask = np.zeros(ANTENNAS, dtype=bool)
         self.band = [0] * SLOTS
         self.used = [False] * SLOTS
+        self.fresh = [False] * SLOTS
         self.hops = 0
 
-    def update(self, X, slot_band, slot_used, hop_mask, first):
-        """Add one hop of band samples X[16, 32, 2] for the window's slot table."""
+    def preset(self, R, band, used, mask):
+        """Load the store and the ending window's slot table and mask, as if a window had just ended."""
+        R = np.array(R, dtype=np.int64)
+        if R.shape != (SLOTS, ENTRIES, 2):
+            raise ValueError(f"store must be ({SLOTS}, {ENTRIES}, 2), not {R.shape}")
+        check_range(R)
+        self.R = R
+        self.band = [int(b) for b in band]
+        self.used = [bool(u) for u in used]
+        self.mask = as_mask(mask).copy()
+        self.fresh = [False] * SLOTS
+        self.hops = 0
+
+    def fresh_slots(self, slot_band, slot_used, hop_mask):
+        """Used slots that restart at this window boundary, from the ending window's state."""
+        returned = bool((hop_mask & ~self.mask).any())
+        return [bool(slot_used[s]) and (returned or not self.used[s] or self.band[s] != int(slot_band[s]))
+                for s in range(SLOTS)]
+
+    def update(self, X, slot_band, slot_used, hop_mask, first, shift=FORGET_SHIFT_DEFAULT):
+        """Take one hop of band samples X[16, 32, 2] for the window's slot table and forgetting shift."""
         X = np.asarray(X, dtype=np.int64)
         if X.shape != (ANTENNAS, BANDS, 2):
             raise ValueError(f"band samples must be (16, 32, 2), not {X.shape}")
         hop_mask = as_mask(hop_mask)
 
-        # first hop writes without adding, so stale slots start from zero too
+        # window boundary: fresh slots, then the new window's table and mask
         if first:
-            self.R[:] = 0
+            fresh = self.fresh_slots(slot_band, slot_used, hop_mask)
+            self.fresh = fresh if self.fresh_start else [False] * SLOTS
             self.mask = hop_mask.copy()
             self.band = [int(b) for b in slot_band]
             self.used = [bool(u) for u in slot_used]
@@ -105,8 +161,18 @@ class Covariance:
             raise ValueError(f"a window holds at most {WINDOW_MAX} hops")
         self.hops += 1
 
+        # An unused slot is not touched. The model keeps one copy of the
+        # store, so its entries hold its last used window, where the RTL's
+        # half holds an older one. Neither is read again, because the slot is
+        # fresh when it is next used.
         slots = [s for s in range(SLOTS) if self.used[s]]
-        if slots:
-            bands = [self.band[s] for s in slots]
-            self.R[slots] += entries(X[:, bands, :].transpose(1, 0, 2))
+        if not slots:
+            return self.R
+        products = entries(X[:, [self.band[s] for s in slots], :].transpose(1, 0, 2))
+        kept = forget(self.R[slots], shift)
+        if first:
+            kept[[n for n, s in enumerate(slots) if self.fresh[s]]] = 0
+        updated = kept + products
+        check_range(updated, slots)
+        self.R[slots] = updated
         return self.R

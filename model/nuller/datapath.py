@@ -7,9 +7,9 @@ from .covariance import Covariance, as_mask
 from .detector import Decision, band_power, decide
 from .eigen import solve_window
 from .filterbank import AnalysisBank, SynthesisBank
-from .params import (ANTENNAS, BANDS, FLOOR_RANK_DEFAULT, HOP, ITER_DEFAULT,
-                     ITER_MAX, SLOTS, THRESH_OFF_DEFAULT, THRESH_ON_DEFAULT,
-                     WINDOW_DEFAULT, WINDOW_MAX, window_min)
+from .params import (ANTENNAS, BANDS, FLOOR_RANK_DEFAULT, FORGET_SHIFT_DEFAULT, FORGET_SHIFT_MAX,
+                     FORGET_SHIFT_MIN, HOP, ITER_DEFAULT, ITER_MAX, SLOTS, THRESH_OFF_DEFAULT,
+                     THRESH_ON_DEFAULT, WINDOW_DEFAULT, WINDOW_MAX, window_min)
 from .projection import applied_slots, project_hop
 
 # synthesis output of hop m starts at sample 16m + 15
@@ -50,6 +50,7 @@ class Config:
     force_on: int = 0
     force_off: int = 0
     ant_enable: int = 0xFFFF
+    forget_shift: int = FORGET_SHIFT_DEFAULT
 
     def __post_init__(self):
         # The pair rule W >= Wmin(N) is left to register writes, so that a
@@ -60,6 +61,8 @@ class Config:
             raise ValueError(f"iterations {self.iterations} outside 1 to {ITER_MAX}")
         if not 1 <= self.floor_rank <= BANDS:
             raise ValueError(f"floor_rank {self.floor_rank} outside 1 to {BANDS}")
+        if not FORGET_SHIFT_MIN <= self.forget_shift <= FORGET_SHIFT_MAX:
+            raise ValueError(f"forget_shift {self.forget_shift} outside {FORGET_SHIFT_MIN} to {FORGET_SHIFT_MAX}")
 
 
 FIELD_MASKS = {
@@ -71,6 +74,7 @@ FIELD_MASKS = {
     "force_on": 0xFFFFFFFF,
     "force_off": 0xFFFFFFFF,
     "ant_enable": 0xFFFF,
+    "forget_shift": 0xF,
 }
 
 
@@ -89,6 +93,9 @@ def write_register(registers, name, value):
     elif name == "floor_rank":
         if not 1 <= value <= BANDS:
             return False
+    elif name == "forget_shift":
+        if not FORGET_SHIFT_MIN <= value <= FORGET_SHIFT_MAX:
+            return False
     setattr(registers, name, value & FIELD_MASKS[name])
     return True
 
@@ -100,6 +107,8 @@ class Window:
     length: int
     iterations: int
     decision: Decision
+    forget_shift: int = FORGET_SHIFT_DEFAULT
+    fresh: list = None
     applied: object = None
     mask: np.ndarray = None
     covariance: np.ndarray = None
@@ -136,13 +145,15 @@ class Nuller:
     def __init__(self, config=None):
         self.config = config if config is not None else Config()
 
-    def run(self, x, masks, events=(), keep_bands=False, keep_covariance=False):
+    def run(self, x, masks, events=(), keep_bands=False, keep_covariance=False, fresh_start=True):
         """Run x[16, 16 * hops, 2] with link masks[hops, 16] from hop 0.
 
         An event (hop, name, value) is a register write seen from the start of
         that hop, so a write at a window's first hop already counts for that
         window. Names are the Config fields, plus "eigen_reset" whose value is
-        ignored.
+        ignored. fresh_start=False is for measurements only: it keeps every
+        slot's history across reassignments and returning antennas, which the
+        specification does not.
         """
         x = np.asarray(x, dtype=np.int64)
         if x.ndim != 3 or x.shape[0] != ANTENNAS or x.shape[2] != 2 or x.shape[1] % HOP:
@@ -157,7 +168,7 @@ class Nuller:
         counters = {"late_solve": 0, "unslotted": 0, "rejected": 0}
         analysis = AnalysisBank(ANTENNAS)
         synthesis = SynthesisBank(ANTENNAS)
-        covariance = Covariance()
+        covariance = Covariance(fresh_start=fresh_start)
 
         y = np.zeros_like(x)
         energy = np.zeros((hops, BANDS), dtype=np.int64)
@@ -229,7 +240,7 @@ class Nuller:
 
                 window = Window(number=number, start=h, length=sampled.window_hops,
                                 iterations=sampled.iterations, decision=state,
-                                applied=applied)
+                                forget_shift=sampled.forget_shift, applied=applied)
                 windows.append(window)
                 next_start = h + sampled.window_hops
 
@@ -242,7 +253,9 @@ class Nuller:
 
             energy[h] = band_power(X)
             covariance.update(X, window.slots.band, window.slots.used, mask,
-                              first=(h == window.start))
+                              first=(h == window.start), shift=window.forget_shift)
+            if h == window.start:
+                window.fresh = list(covariance.fresh)
             Y, nulled = project_hop(X, window.slots, applied, mask)
             out = synthesis.hop(Y)
 

@@ -41,20 +41,25 @@ def test_entry_numbering_and_store_layout():
     assert max(address for _, address in words) < 512
 
 
-def test_window_writes_first_hop_and_ands_masks(rng):
+def test_fresh_window_writes_first_hop_and_ands_masks(rng):
     X = rng.integers(-2**17, 2**17, size=(3, 16, 32, 2))
     acc = covariance.Covariance()
     acc.R[:] = 12345
     band = [3, 0, 9, 0, 0, 0, 0, 0]
     used = [True, False, True] + [False] * 5
     masks = [FULL, FULL & ~(1 << 4), FULL & ~(1 << 9)]
+    shift = 2
     for h in range(3):
-        acc.update(X[h], band, used, masks[h], first=(h == 0))
-    z = X[..., 0] + 1j * X[..., 1]
-    expected = np.einsum("hi,hj->ij", z[:, :, 9], z[:, :, 9].conj())
-    full = covariance.hermitian(acc.R[2])
-    assert np.array_equal(full[..., 0] + 1j * full[..., 1], expected)
-    assert not acc.R[1].any()
+        acc.update(X[h], band, used, masks[h], first=(h == 0), shift=shift)
+    z = (X[..., 0] + 1j * X[..., 1])[:, :, 9]
+    expected = np.zeros((16, 16), dtype=complex)
+    for h in range(3):
+        # exact in float, every part stays far below 2**53
+        kept = expected - (np.floor(expected.real / 2**shift) + 1j * np.floor(expected.imag / 2**shift))
+        expected = kept + np.outer(z[h], z[h].conj())
+    upper = expected[covariance.ROWS, covariance.COLUMNS]
+    assert np.array_equal(acc.R[2, :, 0] + 1j * acc.R[2, :, 1], upper)
+    assert (acc.R[1] == 12345).all()
     assert covariance.mask_bits(acc.mask) == FULL & ~(1 << 4) & ~(1 << 9)
 
 

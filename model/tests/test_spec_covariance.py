@@ -1,4 +1,4 @@
-"""Covariance entry numbering, products and window accumulation."""
+"""Covariance entry numbering, products and the forgetting recursion."""
 import numpy as np
 import pytest
 
@@ -15,11 +15,16 @@ def reference_entries(x):
     return out
 
 
-def reference_window(hops_of_bands, band):
-    total = np.zeros((136, 2), dtype=object)
+def reference_forgetting(hops_of_bands, band, shift, start=None):
+    """R <- R - floor(R / 2**shift) + x x^H in Python integers, from start or a fresh slot."""
+    R = None if start is None else [[int(v) for v in part] for part in start]
     for X in hops_of_bands:
-        total += np.array(reference_entries(X[:, band]), dtype=object)
-    return total.astype(np.int64)
+        products = reference_entries(X[:, band])
+        if R is None:
+            R = products
+        else:
+            R = [[r - (r >> shift) + q for r, q in zip(entry, product)] for entry, product in zip(R, products)]
+    return R
 
 
 # entry numbering
@@ -98,34 +103,118 @@ def test_entry_products_random(rng):
         assert np.asarray(covariance.entries(x)).tolist() == reference_entries(x)
 
 
-# window accumulation
+# forgetting recursion
+
+FULL = np.ones(16, dtype=bool)
+
 
 def hop_bands(rng, hops, limit=2**17):
     return [rng.integers(-limit, limit, size=(16, 32, 2), dtype=np.int64) for _ in range(hops)]
 
 
-def test_window_sum_per_slot(rng):
+def run_window(acc, hops, slot_band, slot_used, shift, masks=None):
+    for h, X in enumerate(hops):
+        acc.update(X, slot_band, slot_used, FULL if masks is None else masks[h], h == 0, shift)
+
+
+@pytest.mark.parametrize("shift", [1, 3, 9, 11])
+def test_forgetting_recursion_per_slot(rng, shift):
     slot_band = [4, 9, 0, 0, 0, 0, 0, 31]
     slot_used = [True, True, False, False, False, False, False, True]
     hops = hop_bands(rng, 7)
     acc = covariance.Covariance()
-    for h, X in enumerate(hops):
-        acc.update(X, slot_band, slot_used, np.ones(16, dtype=bool), h == 0)
+    run_window(acc, hops, slot_band, slot_used, shift)
     for slot in (0, 1, 7):
-        assert (np.asarray(acc.R[slot]) == reference_window(hops, slot_band[slot])).all(), f"slot {slot}"
+        assert np.asarray(acc.R[slot]).tolist() == reference_forgetting(hops, slot_band[slot], shift), f"slot {slot}"
+    assert not np.asarray(acc.R[2:7]).any()
 
 
-def test_first_hop_of_window_writes_without_adding(rng):
-    slot_band = [3] * 8
-    slot_used = [True] + [False] * 7
+def test_forget_is_a_floor_on_each_part():
+    R = np.array([[[0, -1], [1, -2]], [[2**47 - 1, -(2**47)], [4095, -4097]]], dtype=np.int64)
+    for shift in (0, 1, 9, 12, 63, 70):
+        expected = [[[v - (v >> min(shift, 63)) for v in entry] for entry in row] for row in R.tolist()]
+        assert np.asarray(covariance.forget(R, shift)).tolist() == expected, f"shift {shift}"
+    assert np.asarray(covariance.forget(R, 2))[0].tolist() == [[0, 0], [1, -1]]
+    with pytest.raises(ValueError):
+        covariance.forget(R, -1)
+
+
+def test_kept_slot_continues_across_the_boundary_and_reassigned_slot_restarts(rng):
+    # Slot 0 keeps band 3, slot 1 moves from band 5 to band 8, slot 2 was unused.
     acc = covariance.Covariance()
     old = hop_bands(rng, 5)
-    for h, X in enumerate(old):
-        acc.update(X, slot_band, slot_used, np.ones(16, dtype=bool), h == 0)
-    new = hop_bands(rng, 3)
-    for h, X in enumerate(new):
-        acc.update(X, slot_band, slot_used, np.ones(16, dtype=bool), h == 0)
-    assert (np.asarray(acc.R[0]) == reference_window(new, 3)).all()
+    run_window(acc, old, [3, 5, 6] + [0] * 5, [True, True, False] + [False] * 5, 9)
+    before = np.asarray(acc.R).copy()
+    new = hop_bands(rng, 4)
+    run_window(acc, new, [3, 8, 6] + [0] * 5, [True, True, True] + [False] * 5, 9)
+
+    assert acc.fresh == [False, True, True] + [False] * 5
+    assert np.asarray(acc.R[0]).tolist() == reference_forgetting(new, 3, 9, start=before[0])
+    assert np.asarray(acc.R[0]).tolist() == reference_forgetting(old + new, 3, 9)
+    assert np.asarray(acc.R[1]).tolist() == reference_forgetting(new, 8, 9)
+    assert np.asarray(acc.R[2]).tolist() == reference_forgetting(new, 6, 9)
+
+
+def test_fresh_rules_follow_the_ending_window():
+    X = np.ones((16, 32, 2), dtype=np.int64)
+    band = [1, 2, 3, 4, 0, 0, 0, 0]
+    used = [True, True, True, False, False, False, False, False]
+    acc = covariance.Covariance()
+
+    # after a reset every used slot is fresh
+    acc.update(X, band, used, FULL, True)
+    assert acc.fresh == used
+
+    # same table and mask: nothing fresh
+    acc.update(X, band, used, FULL, True)
+    assert acc.fresh == [False] * 8
+
+    # antenna 6 drops for one hop: no fresh start while it is out
+    dropped = FULL.copy()
+    dropped[6] = False
+    acc.update(X, band, used, FULL, True)
+    acc.update(X, band, used, dropped, False)
+    assert not covariance.as_mask(acc.mask)[6]
+    acc.update(X, band, used, dropped, True)
+    assert acc.fresh == [False] * 8
+
+    # back in the first hop of a window: every used slot is fresh
+    acc.update(X, band, used, FULL, True)
+    assert acc.fresh == used
+
+    # back only after the first hop: not yet, then at the following boundary
+    acc.update(X, band, used, dropped, True)
+    acc.update(X, band, used, FULL, False)
+    acc.update(X, band, used, FULL, True)
+    assert acc.fresh == used
+
+    # reassigned, newly used and released slots
+    moved = [1, 7, 3, 4, 0, 0, 0, 0]
+    taken = [True, True, False, True, False, False, False, False]
+    acc.update(X, moved, taken, FULL, True)
+    assert acc.fresh == [False, True, False, True, False, False, False, False]
+    acc.update(X, moved, used, FULL, True)
+    assert acc.fresh == [False, False, True, False, False, False, False, False]
+
+
+def test_without_fresh_start_a_reassigned_slot_continues(rng):
+    acc = covariance.Covariance(fresh_start=False)
+    old = hop_bands(rng, 3)
+    run_window(acc, old, [3] * 8, [True] + [False] * 7, 9)
+    before = np.asarray(acc.R[0]).copy()
+    new = hop_bands(rng, 2)
+    run_window(acc, new, [8] * 8, [True] * 2 + [False] * 6, 9)
+    assert acc.fresh == [False] * 8
+    assert np.asarray(acc.R[0]).tolist() == reference_forgetting(new, 8, 9, start=before)
+
+
+def test_unused_slot_keeps_its_entries(rng):
+    acc = covariance.Covariance()
+    run_window(acc, hop_bands(rng, 3), [2] * 8, [True] * 8, 9)
+    kept = np.asarray(acc.R).copy()
+    run_window(acc, hop_bands(rng, 3), [2] * 8, [True] + [False] * 7, 9)
+    assert (np.asarray(acc.R[1:]) == kept[1:]).all()
+    assert (np.asarray(acc.R[0]) != kept[0]).any()
 
 
 def test_dr10_eight_adjacent_flagged_bands_all_accumulated(rng):
@@ -133,10 +222,9 @@ def test_dr10_eight_adjacent_flagged_bands_all_accumulated(rng):
     slot_used = [True] * 8
     hops = hop_bands(rng, 6)
     acc = covariance.Covariance()
-    for h, X in enumerate(hops):
-        acc.update(X, slot_band, slot_used, np.ones(16, dtype=bool), h == 0)
+    run_window(acc, hops, slot_band, slot_used, 9)
     for slot, band in enumerate(slot_band):
-        assert (np.asarray(acc.R[slot]) == reference_window(hops, band)).all(), f"band {band}"
+        assert np.asarray(acc.R[slot]).tolist() == reference_forgetting(hops, band, 9), f"band {band}"
 
 
 def test_window_mask_is_and_over_hops(rng):
@@ -153,13 +241,52 @@ def test_window_mask_is_and_over_hops(rng):
     assert (covariance.as_mask(acc.mask) == expected).all()
 
 
-def test_longest_window_at_full_scale_fits_48_bits():
+def full_scale_store(value):
+    R = np.zeros((8, 136, 2), dtype=np.int64)
+    R[0, :, 0] = value
+    return R
+
+
+def test_full_scale_diagonal_holds_its_bound_at_shift_11():
+    # The largest product part is 2**35, from a band sample at (-2**17, -2**17).
+    X = np.full((16, 32, 2), -131072, dtype=np.int64)
+    bound = (2**35 + 1) * 2**11 - 1
+    acc = covariance.Covariance()
+    acc.preset(full_scale_store(bound), [0] * 8, [True] + [False] * 7, 0xFFFF)
+    for h in range(8):
+        acc.update(X, [0] * 8, [True] + [False] * 7, FULL, h == 0, 11)
+        assert acc.fresh[0] is False
+        assert (np.asarray(acc.R[0]) == full_scale_store(bound)[0]).all()
+
+
+def test_shift_12_overflow_raises_and_leaves_the_store():
     X = np.full((16, 32, 2), -131072, dtype=np.int64)
     acc = covariance.Covariance()
-    for h in range(4095):
-        acc.update(X, [0] * 8, [True] + [False] * 7, np.ones(16, dtype=bool), h == 0)
-    diagonal = 4095 * 2 * 131072**2
-    assert diagonal < 2**47
-    R = np.asarray(acc.R[0])
-    assert R[covariance.entry_index(0, 0)].tolist() == [diagonal, 0]
-    assert R[covariance.entry_index(3, 11)].tolist() == [diagonal, 0]
+    start = full_scale_store(2**47 - 1)
+    acc.preset(start, [0] * 8, [True] + [False] * 7, 0xFFFF)
+    with pytest.raises(OverflowError):
+        acc.update(X, [0] * 8, [True] + [False] * 7, FULL, True, 12)
+    assert (np.asarray(acc.R) == start).all()
+
+    negative = full_scale_store(0)
+    negative[3, 20, 1] = -(2**47) - 1
+    with pytest.raises(OverflowError):
+        acc.preset(negative, [0] * 8, [True] * 8, 0xFFFF)
+
+
+def test_full_scale_diagonal_at_shift_12_wraps_after_101722_hops():
+    X = np.full((16, 32, 2), -131072, dtype=np.int64)
+    diagonal = np.zeros(1, dtype=np.int64)
+    hops = 0
+    while True:
+        following = covariance.forget(diagonal, 12) + 2**35
+        if following[0] > 2**47 - 1:
+            break
+        diagonal = following
+        hops += 1
+    assert hops + 1 == 101722
+
+    acc = covariance.Covariance()
+    acc.preset(full_scale_store(int(diagonal[0])), [0] * 8, [True] + [False] * 7, 0xFFFF)
+    with pytest.raises(OverflowError):
+        acc.update(X, [0] * 8, [True] + [False] * 7, FULL, True, 12)

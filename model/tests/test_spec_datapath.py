@@ -83,6 +83,21 @@ def hops_of(result):
     return len(result.window)
 
 
+def forgetting(x, shift, start=None):
+    """Store of one slot after band vectors x[hops, 16, 2], in Python integers, fresh unless start is given."""
+    R = start
+    for vector in x.astype(object):
+        xr, xi = vector[:, 0], vector[:, 1]
+        real = np.outer(xr, xr) + np.outer(xi, xi)
+        imag = np.outer(xi, xr) - np.outer(xr, xi)
+        products = [[real[i, j], imag[i, j]] for i in range(16) for j in range(i, 16)]
+        if R is None:
+            R = products
+        else:
+            R = [[r - (r >> shift) + q for r, q in zip(entry, product)] for entry, product in zip(R, products)]
+    return R
+
+
 # pass-through
 
 def test_pass_through_reproduces_input_127_samples_later(rng):
@@ -177,15 +192,12 @@ def test_dr10_eight_adjacent_bands_and_a_ninth(rng):
         assert window.decision.unslotted == bits(18)
     assert result.counters["unslotted"] >= 3
 
-    # every slot accumulated over the whole window
+    # every slot fresh in window 0 and updated in every hop of it
     X = np.asarray(result.bands)
     window = result.windows[0]
+    assert window.fresh == [True] * 8 and result.windows[1].fresh == [False] * 8
     for s in range(8):
-        x = X[0:W, :, window.slots.band[s]].astype(object)
-        xr, xi = x[..., 0], x[..., 1]
-        real = xr.T.dot(xr) + xi.T.dot(xi)
-        imag = xi.T.dot(xr) - xr.T.dot(xi)
-        expected = [[real[i, j], imag[i, j]] for i in range(16) for j in range(i, 16)]
+        expected = forgetting(X[0:W, :, window.slots.band[s]], window.forget_shift)
         assert np.asarray(window.covariance)[s].tolist() == expected, f"slot {s}"
 
     # the eight nulled, the ninth passed
@@ -283,6 +295,43 @@ def test_window_length_change_takes_effect_at_next_boundary(rng):
     assert (np.asarray(second.vectors.vector)[0] == solved[2]).all()
 
 
+# forgetting shift
+
+def test_forget_shift_register_range():
+    registers = Config()
+    assert registers.forget_shift == params.FORGET_SHIFT_DEFAULT == 9
+    for value in (0, 12, 15, 0x19, 0x109, 1 << 31):
+        assert datapath.write_register(registers, "forget_shift", value) is False, value
+        assert registers.forget_shift == 9
+    for value in (1, 11, 4):
+        assert datapath.write_register(registers, "forget_shift", value) is True
+        assert registers.forget_shift == value
+    for value in (0, 12):
+        with pytest.raises(ValueError):
+            Config(forget_shift=value)
+
+
+def test_forget_shift_sampled_at_window_boundary(rng):
+    # Writes in windows 1 and 2 take effect at the boundary after them, and
+    # the rejected one changes nothing. The store must follow the recursion
+    # with each window's own shift through every boundary.
+    hops = 4 * W
+    z = tone(16 * hops, 6, steering(40, 30), 600) + noise(rng, 16 * hops)
+    events = [(W + 5, "forget_shift", 3), (2 * W + 7, "forget_shift", 12), (2 * W + 9, "forget_shift", 11)]
+    result = run(only(6), z, events=events, keep_bands=True, keep_covariance=True)
+
+    assert [w.forget_shift for w in result.windows] == [9, 9, 3, 11]
+    assert result.counters["rejected"] == 1
+    assert [w.fresh for w in result.windows] == [[True] + [False] * 7] + [[False] * 8] * 3
+
+    X = np.asarray(result.bands)[:, :, 6]
+    R = None
+    for window in result.windows:
+        R = forgetting(X[window.start:window.start + window.length], window.forget_shift, start=R)
+        assert np.asarray(window.covariance)[0].tolist() == R, f"window {window.number}"
+    assert level_db(result.y, 6, window_span(3), 600) < -25
+
+
 def test_eigen_reset_drops_vectors_until_next_readout(rng):
     # Reset in window 2: window 1's readout had already started, so nothing is
     # applied in window 3, and window 2's vectors arrive on time for window 4.
@@ -346,6 +395,11 @@ def test_dr3_window_mask_excludes_lost_card(card_b_outage):
     assert masks[0].all() and masks[4].all()
     for k in (1, 2, 3):
         assert (masks[k] == CARD_A).all(), f"window {k}"
+
+
+def test_card_return_restarts_the_slot_and_loss_does_not(card_b_outage):
+    fresh = [w.fresh[0] for w in card_b_outage.windows]
+    assert fresh == [True, False, False, False, True, False, False]
 
 
 def test_dr3_card_lost_mid_window_keeps_null_on_remaining_card(card_b_outage):

@@ -37,7 +37,7 @@ ERROR_WORD = 0xBAD0BAD0
 
 # registers the model takes as events, by word address
 MODEL_REGISTERS = {0x3: "window_hops", 0x4: "iterations", 0x5: "thresh_on", 0x6: "thresh_off",
-                   0x7: "floor_rank", 0x8: "force_on", 0x9: "force_off"}
+                   0x7: "floor_rank", 0x8: "force_on", 0x9: "force_off", 0xC: "forget_shift"}
 DETECTOR_REGISTERS = {"thresh_on", "thresh_off", "floor_rank", "force_on", "force_off"}
 RESET_NAMES = ["device", "core", "eigen", "link_a", "link_b"]
 
