@@ -16,12 +16,12 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from nuller.datapath import OUTPUT_OFFSET, Config, Nuller  # noqa: E402
 from nuller.filterbank import analyse, synthesise  # noqa: E402
-from nuller.params import (BANDS, BANK_ANTENNAS, FLOOR_RANK_DEFAULT, HOP, SLOTS, TAPS,  # noqa: E402
-                           THRESH_FRAC_BITS, THRESH_ON_DEFAULT, WINDOW_DEFAULT)
+from nuller.params import (BANDS, BANK_ANTENNAS, FLOOR_RANK_DEFAULT, FORGET_SHIFT_DEFAULT, HOP,  # noqa: E402
+                           SLOTS, TAPS, THRESH_FRAC_BITS, THRESH_ON_DEFAULT, WINDOW_DEFAULT)
 from nuller.prototype import DESIGN as PROTOTYPE_DESIGN, IMAGE_DB as PROTOTYPE_IMAGE_DB  # noqa: E402
 from nuller.projection import project_hop  # noqa: E402
 from scenario import (BAND_SPACING, CARRIER_WIDTH, Direction, Scenario, band_centre,  # noqa: E402
-                      carrier_bands, correlation, noise_power)
+                      carrier_bands, correlation, noise_power, steering)
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
@@ -122,10 +122,10 @@ def band_powers(z):
 # one run
 
 class Run:
-    def __init__(self, description, config=None):
+    def __init__(self, description, config=None, options=None):
         self.scenario = Scenario.from_dict(description)
         self.signals = self.scenario.generate()
-        self.result = Nuller(Config(**(config or {}))).run(self.signals.x, self.signals.masks)
+        self.result = Nuller(Config(**(config or {}))).run(self.signals.x, self.signals.masks, **(options or {}))
         self.y = complex_of(self.result.y)
         # the replay must rebuild the composite exactly before its components count
         self.exact = bool(np.array_equal(replay(self.signals.x, self.result), self.result.y))
@@ -256,7 +256,7 @@ def ninth_band(case):
 
 
 def takeover(case):
-    run = Run(case["scenario"])
+    run = Run(case["scenario"], options=case.get("options"))
     result = run.result
     old, new = case["old_band"], case["new_band"]
     rows = []
@@ -268,7 +268,7 @@ def takeover(case):
         if slot is not None and window.applied is not None and window.applied.valid[slot]:
             vector_band = window.applied.band[slot]
         rows.append(dict(window=window.number, old_slot=window.slots.holder(old), new_slot=slot,
-                         vector_band=vector_band,
+                         fresh=bool(slot is not None and window.fresh[slot]), vector_band=vector_band,
                          applied=bool(slot is not None and (bits >> slot) & 1),
                          suppression=run.suppression("interferer1", window.number)))
     rows = [row for row in rows if row["suppression"] is not None]
@@ -317,8 +317,54 @@ def card_loss(case):
                 returned_suppression=returned_suppression)
 
 
+def predicted_suppression(old, new, old_weight, new_weight):
+    """Floating-point suppression of the new direction by the dominant eigenvector of the weighted pair."""
+    a, b = steering(old), steering(new)
+    matrix = old_weight * np.outer(a, a.conj()) + new_weight * np.outer(b, b.conj())
+    vector = np.linalg.eigh(matrix)[1][:, -1]
+    kept = abs(np.vdot(vector, b)) ** 2 / np.vdot(b, b).real
+    return -10 * math.log10(1 - kept)
+
+
+def direction_change(case):
+    run = Run(case["scenario"])
+    result = run.result
+    old, new = run.scenario.interferers
+    band = new.bands[0]
+    change = new.start_hop
+    first = case["window"]
+    if result.windows[first].start != change:
+        raise ValueError(f"the direction changes at hop {change}, not at the start of window {first}")
+
+    # history in the slot before the change, from its last fresh start
+    slot = result.windows[first].slots.holder(band)
+    restarts = [w.start for w in result.windows[:first + 1] if slot is not None and w.slots.holder(band) == slot
+                and w.fresh[slot]]
+    since = change - restarts[-1] if restarts else None
+    shift = result.windows[first].forget_shift
+    keep = 1 - 2.0 ** -shift
+
+    rows = []
+    for number in range(first, first + 6):
+        window = result.windows[number]
+        held = window.slots.holder(band)
+        source = window.applied.window if window.applied is not None else None
+        predicted = None
+        if source is not None and since is not None:
+            end = result.windows[source].start + result.windows[source].length
+            after = max(0, end - change)
+            predicted = predicted_suppression(old.direction, new.direction, keep ** after * (1 - keep ** since),
+                                              1 - keep ** after)
+        rows.append(dict(window=number, slot=held, fresh=bool(held is not None and window.fresh[held]),
+                         vectors=source, suppression=run.suppression("interferer1", number), predicted=predicted))
+    return dict(run.common(), rows=rows, window=first, band=band, slot=slot, since=since, shift=shift,
+                correlation=correlation(old.direction, new.direction),
+                before=run.suppression("interferer0", first - 1))
+
+
 KINDS = {"reconstruction": reconstruction, "suppression": suppression, "detection": detection,
-         "ninth_band": ninth_band, "takeover": takeover, "card_loss": card_loss}
+         "ninth_band": ninth_band, "takeover": takeover, "card_loss": card_loss,
+         "direction_change": direction_change}
 
 
 def evaluate(case):
@@ -454,6 +500,15 @@ def build_cases(selected):
     if "card" in selected:
         for name in ("perf_card_loss", "perf_card_loss_boundary"):
             cases.append({"kind": "card_loss", "name": name, "first_nulled_window": 3, "scenario": load(name)})
+
+    if "forgetting" in selected:
+        change = load("perf_direction_change")
+        cases.append({"kind": "direction_change", "name": "direction_change", "scenario": change,
+                      "window": change["interferers"][1]["start_hop"] // W})
+        fresh = load("perf_fresh_takeover")
+        for name, options in (("fresh_takeover", None), ("fresh_takeover_kept_history", {"fresh_start": False})):
+            cases.append({"kind": "takeover", "name": name, "scenario": fresh, "options": options,
+                          "old_band": fresh["interferers"][0]["band"], "new_band": fresh["interferers"][1]["band"]})
     return cases
 
 
@@ -781,9 +836,159 @@ def summarize_card(record, results):
         record.report(f"6. Returned card's suppression once nulled, {label}", f"{f1(figures['returned_suppression'])} dB")
 
 
+def first_nulled(rows, key="suppression"):
+    """First window from which every listed window is suppressed to the bar."""
+    found = None
+    for row in rows:
+        if row[key] is None or row[key] < SUPPRESSION_DB:
+            found = None
+        elif found is None:
+            found = row["window"]
+    return found
+
+
+def summarize_direction(record, results):
+    change = results["direction_change"]
+    rows = change["rows"]
+    k = change["window"]
+
+    def relative(number):
+        if number is None:
+            return "none"
+        return "k" if number == k else f"k {'+' if number > k else '-'} {abs(number - k)}"
+
+    kept = all(row["slot"] == change["slot"] and not row["fresh"] for row in rows)
+    record.bar("7. Band that stays flagged keeps its slot with no fresh start through a direction change",
+               f"slot {change['slot']} in windows k to k + 5, fresh in none {kept}", "same slot, never fresh", kept)
+    nulled = first_nulled(rows)
+    predicted = first_nulled(rows, "predicted")
+    record.report(f"7. Direction change at window k, suppression of the new direction in windows k to k + 5 (dB), "
+                  f"|a^H b|^2 = {change['correlation']:.3f}",
+                  ", ".join(f1(row["suppression"]) for row in rows) + f", nulled to {SUPPRESSION_DB:.0f} dB from "
+                  f"window {relative(nulled)}")
+    if nulled != k + 4:
+        record.notes.append(
+            f"The direction-change run is nulled to {SUPPRESSION_DB:.0f} dB from window {relative(nulled)}, where "
+            f"the specification's timing of the null predicts window k + 4.")
+    record.section("Direction change in a band that stays flagged", [
+        f"An interferer 30 dB above the noise in band {change['band']} changes direction at the start of window "
+        f"k = {k} ({k * W} hops), with the same power and |a^H b|^2 = {change['correlation']:.4f} between the two "
+        f"directions. The band has held slot {change['slot']} since a fresh start {change['since']} hops before the "
+        f"change, and FORGET_SHIFT is {change['shift']}. Suppression is that of the new direction alone in each "
+        f"window. The prediction is the floating-point null of the dominant eigenvector of the two directions "
+        f"weighted by the forgetting, without noise or the wanted signal, for the vector set in use. The old "
+        f"direction was suppressed {f1(change['before'])} dB in window k - 1."] + [""] + table(
+        ("Window", "Vectors from window", "Slot", "Fresh", "Suppression (dB)", "Prediction (dB)"),
+        [(relative(row["window"]), relative(row["vectors"]) if row["vectors"] is not None else "none", row["slot"],
+          row["fresh"], f1(row["suppression"]), f1(row["predicted"])) for row in rows]))
+
+
+def summarize_fresh(record, results):
+    fresh, kept = results["fresh_takeover"], results["fresh_takeover_kept_history"]
+    taken = [row for row in fresh["rows"] if row["new_slot"] is not None]
+    assigned = taken[0] if taken else None
+    freed = assigned is not None and any(row["window"] == assigned["window"] - 1
+                                         and row["old_slot"] == assigned["new_slot"] for row in fresh["rows"])
+    handover = {row["window"]: row for row in fresh["rows"]}.get(assigned["window"] + 2) if assigned else None
+    passed = (freed and assigned["fresh"] and handover is not None and handover["applied"]
+              and handover["suppression"] >= SUPPRESSION_DB)
+    record.bar("8. Slot freed by a 40 dB interferer and taken by a 30 dB one is nulled from its first hand-over",
+               f"took slot {assigned['new_slot'] if assigned else None} in window "
+               f"{assigned['window'] if assigned else None} (fresh {assigned['fresh'] if assigned else None}), "
+               f"{f1(handover['suppression'] if handover else None)} dB in window "
+               f"{handover['window'] if handover else None}", ">= 25 dB two windows after assignment", passed)
+    without = {row["window"]: row for row in kept["rows"]}
+    record.report("8. Same without the fresh start (history kept), first window nulled to 25 dB",
+                  f"window {first_nulled(kept['rows'])}, "
+                  f"{f1(without[handover['window']]['suppression'] if handover else None)} dB at the first hand-over")
+    rows = []
+    for row in fresh["rows"]:
+        other = without.get(row["window"])
+        rows.append((row["window"], row["old_slot"], row["new_slot"], row["fresh"], row["vector_band"],
+                     f1(row["suppression"]), f1(other["suppression"] if other else None)))
+    record.section("Reassigned slot with and without the fresh start", [
+        f"Band {fresh['old_band']} carries an interferer 40 dB above the noise until hop 950 and band "
+        f"{fresh['new_band']} one 30 dB above the noise from hop 1010, so band {fresh['new_band']} takes the slot "
+        f"that band {fresh['old_band']} frees. The second run keeps the slot's history instead of starting it "
+        "fresh, which the specification does not allow and which only this measurement uses. Suppression is that "
+        f"of band {fresh['new_band']}'s interferer in each window."] + [""] + table(
+        ("Window", "Slot of old band", "Slot of new band", "Fresh", "Vector band in slot",
+         "Suppression (dB)", "Without fresh start (dB)"), rows))
+
+
+def summarize_forgetting(record, results):
+    summarize_direction(record, results)
+    summarize_fresh(record, results)
+
+
 SUMMARIES = (("reconstruction", summarize_reconstruction), ("suppression", summarize_suppression),
              ("loss", summarize_loss), ("detection", summarize_detection), ("ninth", summarize_ninth),
-             ("card", summarize_card))
+             ("card", summarize_card), ("forgetting", summarize_forgetting))
+
+
+RELEASE_COMMIT = "fe19a3b"
+RELEASE_FIGURES = (
+    ("Late solves", "0"),
+    ("1. No band flagged in the clear run, noise -40 dBFS", "candidates 0x0, 0x0"),
+    ("1. Reconstruction error, no band flagged, worst band, noise -40 dBFS", "inf dB below signal"),
+    ("1. No band flagged in the clear run, noise -26 dBFS", "candidates 0x0, 0x0"),
+    ("1. Reconstruction error, no band flagged, worst band, noise -26 dBFS", "89.2 dB below signal"),
+    ("1. Reconstruction error, unflagged bands not next to a flagged band, worst, noise -26 dBFS",
+     "49.0 dB (flagged [5])"),
+    ("1. Same, by distance from the flagged bands [5], noise -26 dBFS",
+     "next to 31.3 dB, two away 50.5 dB, three or more away 49.0 dB"),
+    ("1. Reconstruction error, unflagged bands not next to a flagged band, worst, noise -26 dBFS",
+     "49.6 dB (flagged [5, 6])"),
+    ("1. Same, by distance from the flagged bands [5, 6], noise -26 dBFS",
+     "next to 31.5 dB, two away 53.0 dB, three or more away 49.6 dB"),
+    ("1. Reconstruction error, unflagged bands not next to a flagged band, worst, noise -40 dBFS",
+     "36.3 dB (flagged [5])"),
+    ("1. Same, by distance from the flagged bands [5], noise -40 dBFS",
+     "next to 30.7 dB, two away 39.9 dB, three or more away 36.3 dB"),
+    ("1. Reconstruction error in the other 204 runs, noise -40 dBFS, worst",
+     "nothing flagged 48.0 dB (level_centre_30); next to 20.0 dB (loss_eight_bands); two away 36.1 dB "
+     "(ninth_band); three or more away 36.0 dB (grid_centre_40_90_0)"),
+    ("2. Suppression over the direction and frequency grid, wanted 0 and 15 dB per-band SNR, worst of 100",
+     "28.6 dB (grid_edge_60_270_15)"),
+    ("2. Suppression at the worst geometry, wanted 0 to 15 dB per-band SNR, worst", "31.6 dB"),
+    ("2. Suppression against wanted level at the worst geometry, band centre (dB SNR: dB)",
+     "-10: 45.8, -5: 45.8, 0: 45.2, 5: 43.4, 10: 44.2, 15: 40.0, 20: 26.1, 25: 0.0, 30: 0.0"),
+    ("2. Suppression against wanted level at the worst geometry, band edge (dB SNR: dB)",
+     "-10: 47.7, -5: 48.6, 0: 48.1, 5: 45.7, 10: 35.7, 15: 31.6, 20: 0.0, 25: 0.0, 30: 0.0"),
+    ("2. Worst geometry with floor rank 16, band centre", "10: 38.3 dB, loss 0.11 dB, 15: 34.2 dB, loss 0.11 dB"),
+    ("2. Worst geometry with floor rank 16, band edge", "10: 38.6 dB, loss 0.20 dB, 15: 31.3 dB, loss 0.21 dB"),
+    ("3. Wanted-signal loss over the carrier's full band, wanted 0 dB per-band SNR, worst of 41",
+     "0.90 dB (loss_eight_bands, nulled [0, 2, 4, 6, 24, 26, 28, 30])"),
+    ("3. Wanted-signal loss over the carrier's full band, wanted 15 dB per-band SNR, worst of 40",
+     "0.21 dB (loss_6_edge_15, nulled [5, 6])"),
+    ("3. Wanted-signal loss at the worst geometry, wanted 0 to 15 dB per-band SNR, worst", "0.20 dB"),
+    ("3. Wanted-signal loss in the worst band, wanted 0 dB per-band SNR", "1.96 dB in band 6 (loss_2_edge_0)"),
+    ("3. Wanted-signal loss with eight nulled bands at the worst geometry", "0.90 dB full band, 1.92 dB worst band"),
+    ("4. Onset to first hop of the window holding a slot, worst of 24", "1.04 ms, 0 never flagged"),
+    ("4. Onset to first nulled hop, worst", "3.04 ms, 0 never nulled"),
+    ("5. Ninth interfering band reported and not nulled", "band 13 unslotted True, holds a slot False, counter 3"),
+    ("5. Ninth band's interferer passed through", "0.00 dB change, other eight suppressed at least 46.2 dB"),
+    ("5. Band taking a freed slot passes through until its own vector arrives",
+     "took slot 0 in window 3, passed through 2 windows, nulled from window 5 at 45.7 dB"),
+    ("6. Suppression on the remaining card through loss and return mid-window, worst block", "45.3 dB over 359 blocks"),
+    ("6. Lost card's outputs zero, mid-window", "13008 samples, all zero True"),
+    ("6. Returned card valid but not yet nulled, mid-window", "2.79 ms (rule 2.79 ms)"),
+    ("6. Returned card's suppression once nulled, mid-window", "46.1 dB"),
+    ("6. Suppression on the remaining card through loss and return at window boundaries, worst block",
+     "45.5 dB over 359 blocks"),
+    ("6. Lost card's outputs zero, at window boundaries", "15248 samples, all zero True"),
+    ("6. Returned card valid but not yet nulled, at window boundaries", "2.00 ms (rule 2.00 ms)"),
+    ("6. Returned card's suppression once nulled, at window boundaries", "45.6 dB"),
+)
+
+
+def against_release(rows):
+    """Release 1.0 figures beside this run's rows of the same name, in order where a name repeats."""
+    current = {}
+    for measurement, figure, _, _ in rows:
+        current.setdefault(measurement, []).append(figure)
+    return [(measurement, before, current[measurement].pop(0) if current.get(measurement) else "not measured")
+            for measurement, before in RELEASE_FIGURES]
 
 
 def write(path, record, command, seconds, jobs, cases):
@@ -792,8 +997,8 @@ def write(path, record, command, seconds, jobs, cases):
     lines = ["# Performance run", "",
              f"Commit: work tree on {revision}. Command: `{command}`. {len(cases)} runs on {jobs} processes "
              f"took {seconds / 60:.1f} minutes. Every run is full size: windows of {W} hops, 16 antennas, "
-             f"{BANDS} bands, {SLOTS} slots and the default thresholds and iteration count. Prototype: design "
-             f"{PROTOTYPE_DESIGN}, {TAPS} taps.", "",
+             f"{BANDS} bands, {SLOTS} slots and the default thresholds, iteration count and forgetting shift "
+             f"({FORGET_SHIFT_DEFAULT}). Prototype: design {PROTOTYPE_DESIGN}, {TAPS} taps.", "",
              "Suppression and wanted-signal loss are measured by passing each component alone (wanted signal, "
              "each interferer) through the analysis bank, the projection and the synthesis bank with the slot "
              "tables, vector sets and hop masks that the composite run produced, hop by hop. Every run first "
@@ -805,6 +1010,10 @@ def write(path, record, command, seconds, jobs, cases):
              "## Results", ""]
     lines += table(("Measurement", "Figure", "Bar", "Result"), record.rows)
     lines += ["", f"Bars missed: {', '.join(record.missed) if record.missed else 'none'}."]
+    lines += ["", "## Against release 1.0", "",
+              f"Release 1.0 summed the covariance over each window. Its figures come from its own run of this "
+              f"measurement at {RELEASE_COMMIT}, with the same cases and seeds."] + [""]
+    lines += table(("Measurement", "Release 1.0", "This run"), against_release(record.rows))
     notes = [note for note in record.notes if note]
     if notes:
         lines += ["", "## Misses and other findings", ""]
@@ -812,7 +1021,7 @@ def write(path, record, command, seconds, jobs, cases):
             lines += [note, ""]
         lines.pop()
     lines += ["", "## Not covered", "",
-              "The run checks the model alone, not the RTL, and only the block window of this release. Each "
+              "The run checks the model alone, not the RTL, and only the default forgetting shift. Each "
               "geometry is run with one seed, every source is fixed in direction, and the only wanted signal is "
               "the one carrier. Component figures apply the projection's own rounding to each component, so the "
               "component outputs add up to the composite output only to within that rounding."]
