@@ -231,6 +231,9 @@ module regfile
                                   || window_min(int'(iteration_request)) > int'(cfg_window_hops);
         15'h0007: write_rejected = req_wdata[31:6] != 0 || req_wdata[5:0] == 0
                                   || req_wdata[5:0] > 6'd32;
+        15'h000C: write_rejected = req_wdata[31:4] != 0
+                                  || req_wdata[3:0] < 4'(FORGET_SHIFT_MIN)
+                                  || req_wdata[3:0] > 4'(FORGET_SHIFT_MAX);
         default: write_rejected = 1'b0;
       endcase
     end
@@ -259,7 +262,7 @@ module regfile
       cfg_ant_enable      <= '1;
       cfg_ab_offset       <= '0;
       cfg_ab_offset_valid <= 1'b0;
-      cfg_forget_shift    <= '0;
+      cfg_forget_shift    <= 4'(FORGET_SHIFT_DEFAULT);
       cfg_capture_ctrl    <= '0;
       cfg_capture_page    <= '0;
       irq_enable          <= '0;
