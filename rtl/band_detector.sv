@@ -24,6 +24,7 @@ module band_detector
 
   input  logic [11:0]                        cfg_window_hops,
   input  logic [3:0]                         cfg_iterations,
+  input  logic [3:0]                         cfg_forget_shift,
   input  logic [15:0]                        cfg_thresh_on,
   input  logic [15:0]                        cfg_thresh_off,
   input  logic [5:0]                         cfg_floor_rank,
@@ -35,6 +36,7 @@ module band_detector
   output logic [15:0]                        win_number,
   output logic [3:0]                         win_iterations,
   output logic [11:0]                        win_hops,
+  output logic [3:0]                         win_forget,
   output logic [SLOTS-1:0]                   slot_used,
   output logic [SLOTS-1:0]                   slot_new,
   output logic [5*SLOTS-1:0]                 slot_band,
@@ -92,6 +94,7 @@ module band_detector
       window_count    <= '0;
       win_iterations  <= 4'(ITER_DEFAULT);
       win_hops        <= 12'(WINDOW_DEFAULT);
+      win_forget      <= 4'(FORGET_SHIFT_DEFAULT);
       slot_used       <= '0;
       slot_new        <= '0;
       slot_band       <= '0;
@@ -111,6 +114,7 @@ module band_detector
         if (boundary) begin
           win_iterations <= cfg_iterations;
           win_hops       <= cfg_window_hops;
+          win_forget     <= cfg_forget_shift;
           window_count   <= restart ? 32'd0 : window_count + 32'd1;
           win_first      <= 1'b1;
           win_last       <= cfg_window_hops == 12'd1;

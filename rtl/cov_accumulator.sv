@@ -1,6 +1,7 @@
-// Covariance accumulator. Every hop we fetch the band vector of each used slot
-// from read port C of the corner turn on a fixed schedule and copy it into small
-// vector RAMs in the six MAC lanes, which update the 136 entries of the slot in a
+// Covariance accumulator with exponential forgetting. Every hop we fetch the
+// band vector of each used slot from read port C of the corner turn on a fixed
+// schedule and copy it into small vector RAMs in the six MAC lanes, which turn
+// every entry R of the slot into R - (R >>> f) + x_i conj(x_j) in a
 // read-modify-write of their own EBR banks. Lane n runs n clocks behind lane 0,
 // so the idle clocks of the six banks are consecutive and the finished half of
 // the previous window is read out in entry order, one word a clock, between them.
@@ -22,6 +23,7 @@ module cov_accumulator
   input  logic [15:0]                       win_number,
   input  logic [3:0]                        win_iterations,
   input  logic [11:0]                       win_hops,
+  input  logic [3:0]                        win_forget,
   input  logic [SLOTS-1:0]                  slot_used,
   input  logic [SLOTS-1:0]                  slot_new,
   input  logic [5*SLOTS-1:0]                slot_band,
@@ -47,10 +49,12 @@ module cov_accumulator
 
   // Schedule points in clocks after hop_ready. A slot's vector is read at
   // 2 + 24s, written into the lane RAMs at 5 + 24s to 20 + 24s, and lane n
-  // reads it at 24 + n + 24s to 46 + n + 24s. The last read of port C is at
-  // clock 170, inside the 176 clocks the corner turn allows. The previous hop
-  // writes its last entry at clock 32 and this hop its first at clock 30, so
-  // an unfinished readout is stopped at 22 and a new one starts at 40.
+  // reads it at 25 + n + 24s to 47 + n + 24s, before slot s + 2 overwrites it
+  // from 53 + 24s. The last read of port C is at clock 170, inside the 176
+  // clocks the corner turn allows. The previous hop writes its last entry at
+  // clock 33 and this hop its first at clock 31. An unfinished readout is
+  // stopped at 22, before the first write into its half, and a new one starts
+  // at 40, so its first bank read at 43 comes after the last write.
   localparam logic [4:0] MAC_START_STEP = 5'd20;
   localparam logic [2:0] KICK_SLOT = 3'd1;
   localparam logic [4:0] KICK_STEP = 5'd14;
@@ -61,6 +65,7 @@ module cov_accumulator
   logic                  hop_first, hop_last;
   logic [15:0]           hop_number;
   logic [3:0]            hop_iterations;
+  logic [3:0]            hop_forget;
   logic [SLOTS-1:0]      hop_used, hop_new;
   logic [5*SLOTS-1:0]    hop_band;
 
@@ -72,6 +77,7 @@ module cov_accumulator
       hop_last <= 1'b0;
       hop_number <= '0;
       hop_iterations <= '0;
+      hop_forget <= 4'(FORGET_SHIFT_DEFAULT);
       hop_used <= '0;
       hop_new <= '0;
       hop_band <= '0;
@@ -82,6 +88,7 @@ module cov_accumulator
       hop_last <= win_last;
       hop_number <= win_number;
       hop_iterations <= win_iterations;
+      hop_forget <= win_forget;
       hop_used <= slot_used;
       hop_new <= slot_new;
       hop_band <= slot_band;
@@ -162,6 +169,27 @@ module cov_accumulator
       vec_hold <= vec_hold >> SAMPLE;
   end
 
+  // window mask and fresh slots
+  // A used slot starts from zero in the window's first hop when the detector
+  // marks it new or when an antenna left out of the ending window's mask is
+  // back. mask_run is reset to zero, so the first window after a reset is
+  // fresh throughout. The flags are taken a clock after hop_ready, well before
+  // mask_run moves on at mac_start.
+  logic                context_ready;
+  logic [SLOTS-1:0]    hop_fresh;
+  logic [ANTENNAS-1:0] mask_run, mask_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      context_ready <= 1'b0;
+      hop_fresh <= '0;
+    end else begin
+      context_ready <= hop_ready;
+      if (context_ready)
+        hop_fresh <= hop_first ? hop_new | {SLOTS{|(hop_mask & ~mask_run)}} : '0;
+    end
+  end
+
   // lanes, each started one clock after the one before
   logic [COV_LANES-1:0]  lane_start;
   logic [COV_LANES-1:0]  lane_busy;
@@ -184,7 +212,9 @@ module cov_accumulator
       .start    (lane_start[n]),
       .used     (hop_used),
       .first    (hop_first),
+      .fresh    (hop_fresh),
       .half     (hop_number[0]),
+      .forget   (hop_forget),
       .vec_we   (vec_we),
       .vec_addr ({vec_parity, vec_antenna}),
       .vec_data (vec_hold[SAMPLE-1:0]),
@@ -194,12 +224,11 @@ module cov_accumulator
     );
   end
 
-  // window mask and finished window
+  // finished window
   // A readout belongs to the hop_ready of the first hop of the next window. An
   // eigen reset in that clock or later drops it, one before keeps it, and it is
   // not sent at all when that window is too short for its iteration count.
   logic                window_open;
-  logic [ANTENNAS-1:0] mask_run, mask_now;
   logic                ro_pending, ro_claimed;
   logic [15:0]         done_number;
   logic [ANTENNAS-1:0] done_mask;

@@ -1,10 +1,10 @@
 // One MAC lane of the covariance accumulator. It owns the entries e with
 // e mod 6 = LANE and a bank of three EBRs (512 words of 96 bits, 256 per window
-// half). Each step reads x_i and x_j from the lane's own copies of the slot's
-// band vector, forms x_i conj(x_j) on four multipliers and adds it to the old
-// entry, which is read in stage 3 and written back in stage 7. The same entry
-// comes back a hop later, so the pipeline has no forwarding, and the readout
-// uses the bank's read port whenever stage 2 holds no step.
+// half). Every step forms x_i conj(x_j) on four multipliers and turns the old
+// entry R into R - (R >>> f) + x_i conj(x_j), reading the bank in stage 2 and
+// writing it back in stage 8. The first hop of a window reads the half of the
+// window that has just ended, or nothing for a fresh slot, and the same entry
+// comes back only a hop later, so the pipeline needs no forwarding.
 module cov_lane
   import nuller_pkg::*;
 #(
@@ -16,7 +16,9 @@ module cov_lane
   input  logic                      start,
   input  logic [SLOTS-1:0]          used,
   input  logic                      first,
+  input  logic [SLOTS-1:0]          fresh,
   input  logic                      half,
+  input  logic [3:0]                forget,
 
   input  logic                      vec_we,
   input  logic [4:0]                vec_addr,
@@ -53,9 +55,10 @@ module cov_lane
   logic                 run;
   logic [2:0]           slot;
   logic [4:0]           step;
-  logic [SLOTS-1:0]     lane_used;
+  logic [SLOTS-1:0]     lane_used, lane_fresh;
   logic                 lane_first;
   logic                 lane_half;
+  logic [3:0]           lane_forget;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -63,15 +66,19 @@ module cov_lane
       slot <= '0;
       step <= '0;
       lane_used <= '0;
+      lane_fresh <= '0;
       lane_first <= 1'b0;
       lane_half <= 1'b0;
+      lane_forget <= 4'(FORGET_SHIFT_DEFAULT);
     end else if (start) begin
       run <= 1'b1;
       slot <= '0;
       step <= '0;
       lane_used <= used;
+      lane_fresh <= fresh;
       lane_first <= first;
       lane_half <= half;
+      lane_forget <= forget;
     end else if (run) begin
       if (step == 5'(STEPS - 1)) begin
         step <= '0;
@@ -90,21 +97,66 @@ module cov_lane
   assign op0 = run && step < 5'(LANE_STEPS) && lane_used[slot];
   assign pair0 = (step < 5'(COV_CLOCKS_PER_SLOT)) ? PAIRS[8 * step +: 8] : 8'd0;
 
-  // stage 1: vector addresses
-  logic       op1, first1;
-  logic [4:0] addr_i1, addr_j1;
-  logic [8:0] acc_addr1;
+  // step control down the pipeline
+  // The shift goes with the step, because the next hop's start loads a new one
+  // while the last steps of this hop are still in flight.
+  logic [8:1] op;
+  logic       fresh_step [1:3];
+  logic [3:0] forget_step [1:4];
+  logic [8:0] acc_addr [1:8];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      op1 <= 1'b0;
-    end else begin
-      op1 <= op0;
-    end
-    first1 <= lane_first;
+    if (rst)
+      op <= '0;
+    else
+      op <= {op[7:1], op0};
+    fresh_step[1] <= lane_fresh[slot];
+    forget_step[1] <= lane_forget;
+    acc_addr[1] <= {lane_half, slot, step};
+    for (int k = 2; k <= 3; k++)
+      fresh_step[k] <= fresh_step[k-1];
+    for (int k = 2; k <= 4; k++)
+      forget_step[k] <= forget_step[k-1];
+    for (int k = 2; k <= 8; k++)
+      acc_addr[k] <= acc_addr[k-1];
+  end
+
+  // stage 1: vector addresses, bank read address
+  // The first hop of a window reads the finished half and writes its own.
+  logic [4:0] addr_i1, addr_j1;
+  logic [8:0] read_addr1;
+
+  always_ff @(posedge clk) begin
     addr_i1 <= {slot[0], pair0[7:4]};
     addr_j1 <= {slot[0], pair0[3:0]};
-    acc_addr1 <= {lane_half, slot, step};
+    read_addr1 <= {lane_half ^ lane_first, slot, step};
+  end
+
+  // stage 2: the bank read port goes to the readout when no step holds it
+  logic [4:0] addr_i2, addr_j2;
+  logic [8:0] bank_addr2;
+
+  always_ff @(posedge clk) begin
+    addr_i2 <= addr_i1;
+    addr_j2 <= addr_j1;
+    bank_addr2 <= op[1] ? read_addr1 : ro_addr;
+  end
+
+  assign busy = op[1];
+
+  // The bank is written and read through separate ports, and a read never meets
+  // a write to its own word, so the read-during-write behaviour never matters.
+  (* no_rw_check *)
+  logic [2*ACC_BITS-1:0] bank [512];
+  logic [2*ACC_BITS-1:0] bank_q;
+  logic                  write8;
+  logic [8:0]            write_addr8;
+  logic [2*ACC_BITS-1:0] write_data8;
+
+  always_ff @(posedge clk) begin
+    bank_q <= bank[bank_addr2];
+    if (write8)
+      bank[write_addr8] <= write_data8;
   end
 
   // vector copies, one per operand, written together
@@ -118,143 +170,94 @@ module cov_lane
     end
   end
 
-  // stage 2: operands
-  logic                   op2, first2;
-  logic [8:0]             acc_addr2;
-  logic [2*BAND_BITS-1:0] x_i2, x_j2;
+  // stage 3: operands
+  logic [2*BAND_BITS-1:0] x_i3, x_j3;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      op2 <= 1'b0;
-    end else begin
-      op2 <= op1;
-    end
-    first2 <= first1;
-    acc_addr2 <= acc_addr1;
-    x_i2 <= vector_i[addr_i1];
-    x_j2 <= vector_j[addr_j1];
+    x_i3 <= vector_i[addr_i2];
+    x_j3 <= vector_j[addr_j2];
   end
 
-  assign busy = op2;
-
-  // stage 3: bank read address, operands inside the multipliers
-  logic       op3, first3;
-  logic [8:0] acc_addr3;
+  // stage 4: old entry, operands inside the multipliers
+  // A fresh slot clears the old value with the flop's own reset, which keeps
+  // the EBR output path free of logic.
+  logic [2*ACC_BITS-1:0] acc4;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      op3 <= 1'b0;
-    end else begin
-      op3 <= op2;
-    end
-    first3 <= first2;
-    acc_addr3 <= op2 ? acc_addr2 : ro_addr;
+    if (op[3] && fresh_step[3])
+      acc4 <= '0;
+    else
+      acc4 <= bank_q;
   end
 
-  // The bank is written and read through separate ports at different addresses
-  // in every clock, so the read-during-write behaviour never matters.
-  (* no_rw_check *)
-  logic [2*ACC_BITS-1:0] bank [512];
-  logic [2*ACC_BITS-1:0] bank_q;
-  logic                  write7;
-  logic [8:0]            write_addr7;
-  logic [2*ACC_BITS-1:0] write_data7;
+  assign ro_data = acc4;
 
-  always_ff @(posedge clk) begin
-    bank_q <= bank[acc_addr3];
-    if (write7)
-      bank[write_addr7] <= write_data7;
-  end
-
-  // stage 4: products, bank output
+  // products, ready in stage 5
   logic signed [BAND_BITS-1:0]   ir, ii, jr, ji;
   logic signed [2*BAND_BITS-1:0] prod_rr, prod_ii, prod_ir, prod_ri;
-  logic                          op4, first4;
-  logic [8:0]                    acc_addr4;
 
-  assign ir = x_i2[2*BAND_BITS-1:BAND_BITS];
-  assign ii = x_i2[BAND_BITS-1:0];
-  assign jr = x_j2[2*BAND_BITS-1:BAND_BITS];
-  assign ji = x_j2[BAND_BITS-1:0];
+  assign ir = x_i3[2*BAND_BITS-1:BAND_BITS];
+  assign ii = x_i3[BAND_BITS-1:0];
+  assign jr = x_j3[2*BAND_BITS-1:BAND_BITS];
+  assign ji = x_j3[BAND_BITS-1:0];
 
   fb_mult mult_rr (.clk(clk), .a(ir), .b(jr), .p(prod_rr));
   fb_mult mult_ii (.clk(clk), .a(ii), .b(ji), .p(prod_ii));
   fb_mult mult_ir (.clk(clk), .a(ii), .b(jr), .p(prod_ir));
   fb_mult mult_ri (.clk(clk), .a(ir), .b(ji), .p(prod_ri));
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      op4 <= 1'b0;
-    end else begin
-      op4 <= op3;
-    end
-    first4 <= first3;
-    acc_addr4 <= acc_addr3;
-  end
-
-  // stage 5: product sums, old accumulator
-  // The first hop of a window clears the old value with the flop's own reset,
-  // which keeps the EBR output path free of logic. The forgetting stage of the
-  // later release goes between this register and the low half add.
-  logic signed [SUM_BITS-1:0] sum_re5, sum_im5;
-  logic [2*ACC_BITS-1:0]      acc5;
-  logic                       op5;
-  logic [8:0]                 acc_addr5;
+  // Each part (0 imaginary, 1 real) goes through the shift, the subtract and
+  // the add of the product, with every 48-bit carry split into 24-bit halves
+  // over two stages.
+  logic signed [SUM_BITS-1:0] sum6 [2];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      op5 <= 1'b0;
-    end else begin
-      op5 <= op4;
-    end
-    acc_addr5 <= acc_addr4;
-    sum_re5 <= SUM_BITS'(prod_rr) + SUM_BITS'(prod_ii);
-    sum_im5 <= SUM_BITS'(prod_ir) - SUM_BITS'(prod_ri);
-    if (op4 && first4)
-      acc5 <= '0;
-    else
-      acc5 <= bank_q;
+    sum6[1] <= SUM_BITS'(prod_rr) + SUM_BITS'(prod_ii);
+    sum6[0] <= SUM_BITS'(prod_ir) - SUM_BITS'(prod_ri);
   end
 
-  assign ro_data = acc5;
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    logic signed [ACC_BITS-1:0] old4;
+    logic [ACC_BITS-1:0]        add6;
 
-  // stage 6: low halves with carry
-  logic [ACC_BITS-1:0]  add_re, add_im;
-  logic                 op6;
-  logic [8:0]           acc_addr6;
-  logic [HALF_BITS:0]   low_re6, low_im6;
-  logic [HALF_BITS-1:0] high_acc_re6, high_acc_im6, high_add_re6, high_add_im6;
+    assign old4 = acc4[ACC_BITS*part +: ACC_BITS];
+    assign add6 = ACC_BITS'(sum6[part]);
 
-  assign add_re = ACC_BITS'(sum_re5);
-  assign add_im = ACC_BITS'(sum_im5);
+    // stage 5: forgetting shift
+    logic [ACC_BITS-1:0] old5, shifted5;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      op6 <= 1'b0;
-    end else begin
-      op6 <= op5;
+    always_ff @(posedge clk) begin
+      old5 <= old4;
+      shifted5 <= old4 >>> forget_step[4];
     end
-    acc_addr6 <= acc_addr5;
-    low_re6 <= {1'b0, acc5[ACC_BITS+HALF_BITS-1:ACC_BITS]} + {1'b0, add_re[HALF_BITS-1:0]};
-    low_im6 <= {1'b0, acc5[HALF_BITS-1:0]} + {1'b0, add_im[HALF_BITS-1:0]};
-    high_acc_re6 <= acc5[2*ACC_BITS-1:ACC_BITS+HALF_BITS];
-    high_acc_im6 <= acc5[ACC_BITS-1:HALF_BITS];
-    high_add_re6 <= add_re[ACC_BITS-1:HALF_BITS];
-    high_add_im6 <= add_im[ACC_BITS-1:HALF_BITS];
+
+    // stage 6: low half of R - (R >>> f)
+    logic [HALF_BITS:0]   diff_low6;
+    logic [HALF_BITS-1:0] old_high6, shifted_high6;
+
+    always_ff @(posedge clk) begin
+      diff_low6 <= {1'b0, old5[HALF_BITS-1:0]} + {1'b0, ~shifted5[HALF_BITS-1:0]} + 1'b1;
+      old_high6 <= old5[ACC_BITS-1:HALF_BITS];
+      shifted_high6 <= shifted5[ACC_BITS-1:HALF_BITS];
+    end
+
+    // stage 7: its high half, low half of the product add
+    logic [HALF_BITS-1:0] diff_high7, add_high7;
+    logic [HALF_BITS:0]   new_low7;
+
+    always_ff @(posedge clk) begin
+      diff_high7 <= old_high6 + ~shifted_high6 + HALF_BITS'(diff_low6[HALF_BITS]);
+      new_low7 <= {1'b0, diff_low6[HALF_BITS-1:0]} + {1'b0, add6[HALF_BITS-1:0]};
+      add_high7 <= add6[ACC_BITS-1:HALF_BITS];
+    end
+
+    // stage 8: high half of the product add, write back
+    always_ff @(posedge clk)
+      write_data8[ACC_BITS*part +: ACC_BITS] <= {diff_high7 + add_high7 + HALF_BITS'(new_low7[HALF_BITS]),
+                                                 new_low7[HALF_BITS-1:0]};
   end
 
-  // stage 7: high halves, write back
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write7 <= 1'b0;
-    end else begin
-      write7 <= op6;
-    end
-    write_addr7 <= acc_addr6;
-    write_data7 <= {high_acc_re6 + high_add_re6 + HALF_BITS'(low_re6[HALF_BITS]),
-                    low_re6[HALF_BITS-1:0],
-                    high_acc_im6 + high_add_im6 + HALF_BITS'(low_im6[HALF_BITS]),
-                    low_im6[HALF_BITS-1:0]};
-  end
+  assign write8 = op[8];
+  assign write_addr8 = acc_addr[8];
 
 endmodule

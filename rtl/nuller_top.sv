@@ -86,11 +86,12 @@ module nuller_top
   logic [15:0] reg_cfg_ant_enable;
   logic [9:0]  reg_cfg_ab_offset;
   logic        reg_cfg_ab_offset_valid;
-  logic [144:0] cfg_stage [2];
+  logic [3:0]  reg_cfg_forget_shift;
+  logic [148:0] cfg_stage [2];
   always_ff @(posedge clk_core) begin
     cfg_stage[0] <= {reg_cfg_window_hops, reg_cfg_iterations, reg_cfg_thresh_on, reg_cfg_thresh_off,
                      reg_cfg_floor_rank, reg_cfg_force_on, reg_cfg_force_off, reg_cfg_ant_enable,
-                     reg_cfg_ab_offset, reg_cfg_ab_offset_valid};
+                     reg_cfg_ab_offset, reg_cfg_ab_offset_valid, reg_cfg_forget_shift};
     cfg_stage[1] <= cfg_stage[0];
   end
 
@@ -102,14 +103,11 @@ module nuller_top
   logic [15:0] cfg_ant_enable;
   logic [9:0]  cfg_ab_offset;
   logic        cfg_ab_offset_valid;
-  // read back only, until the forgetting release
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]  cfg_forget_shift;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] cfg_capture_ctrl;
   logic [3:0]  cfg_capture_page;
   assign {cfg_window_hops, cfg_iterations, cfg_thresh_on, cfg_thresh_off, cfg_floor_rank, cfg_force_on,
-          cfg_force_off, cfg_ant_enable, cfg_ab_offset, cfg_ab_offset_valid} = cfg_stage[1];
+          cfg_force_off, cfg_ant_enable, cfg_ab_offset, cfg_ab_offset_valid, cfg_forget_shift} = cfg_stage[1];
 
   // front end
   logic [31:0]  link_status;
@@ -205,6 +203,7 @@ module nuller_top
   logic [15:0]       win_number;
   logic [3:0]        win_iterations;
   logic [11:0]       win_hops;
+  logic [3:0]        win_forget;
   logic [SLOTS-1:0]  slot_used, slot_new;
   logic [5*SLOTS-1:0] slot_band;
   logic [31:0]       band_flagged, band_unslotted, noise_floor, window_count;
@@ -219,10 +218,11 @@ module nuller_top
       .input_hop_start(in_valid[2] && in_index[2] == 4'd0),
       .energy_rd(energy_rd), .energy_band(energy_band), .p_rd_vec(p_rd_vec),
       .cfg_window_hops(cfg_window_hops), .cfg_iterations(cfg_iterations),
+      .cfg_forget_shift(cfg_forget_shift),
       .cfg_thresh_on(cfg_thresh_on), .cfg_thresh_off(cfg_thresh_off),
       .cfg_floor_rank(cfg_floor_rank), .cfg_force_on(cfg_force_on), .cfg_force_off(cfg_force_off),
       .win_first(win_first), .win_last(win_last), .win_number(win_number),
-      .win_iterations(win_iterations), .win_hops(win_hops),
+      .win_iterations(win_iterations), .win_hops(win_hops), .win_forget(win_forget),
       .slot_used(slot_used), .slot_new(slot_new), .slot_band(slot_band),
       .band_flagged(band_flagged), .band_unslotted(band_unslotted),
       .noise_floor(noise_floor), .band_energy(band_energy), .window_count(window_count),
@@ -243,7 +243,7 @@ module nuller_top
       .hop_ready(hop_ready_copy[READY_COVARIANCE]), .ready_hop(ready_hop_copy[READY_COVARIANCE]),
       .ready_mask(ready_mask_copy[READY_COVARIANCE]),
       .win_first(win_first), .win_last(win_last), .win_number(win_number),
-      .win_iterations(win_iterations), .win_hops(win_hops),
+      .win_iterations(win_iterations), .win_hops(win_hops), .win_forget(win_forget),
       .slot_used(slot_used), .slot_new(slot_new), .slot_band(slot_band),
       .rd_en(c_rd_en), .rd_half(c_rd_half), .rd_band(c_rd_band), .rd_vec(c_rd_vec),
       .ro_valid(ro_valid), .ro_data(ro_data), .ro_ready(ro_ready),
@@ -524,7 +524,7 @@ module nuller_top
       .cfg_thresh_on(reg_cfg_thresh_on), .cfg_thresh_off(reg_cfg_thresh_off),
       .cfg_floor_rank(reg_cfg_floor_rank), .cfg_force_on(reg_cfg_force_on), .cfg_force_off(reg_cfg_force_off),
       .cfg_ant_enable(reg_cfg_ant_enable), .cfg_ab_offset(reg_cfg_ab_offset),
-      .cfg_ab_offset_valid(reg_cfg_ab_offset_valid), .cfg_forget_shift(cfg_forget_shift),
+      .cfg_ab_offset_valid(reg_cfg_ab_offset_valid), .cfg_forget_shift(reg_cfg_forget_shift),
       .cfg_capture_ctrl(cfg_capture_ctrl), .cfg_capture_page(cfg_capture_page),
       .cmd_core_reset(cmd_core_reset), .cmd_eigen_reset(cmd_eigen_reset),
       .cmd_link_a_reset(cmd_link_a_reset), .cmd_link_b_reset(cmd_link_b_reset),
