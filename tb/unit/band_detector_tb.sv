@@ -19,7 +19,7 @@ module band_detector_tb
   int hops, decisions;
 
   logic [W-1:0]   x_mem   [MAX_HOPS * BANDS * ANTENNAS];
-  logic [145:0]   hop_mem [MAX_HOPS];
+  logic [149:0]   hop_mem [MAX_HOPS];
   logic [127:0]   cfg_mem [MAX_HOPS];
   logic [31:0]    dec_mem [MAX_DECISIONS * (BANDS + 1)];
 
@@ -28,10 +28,10 @@ module band_detector_tb
     $fatal(1);
   endtask
 
-  logic [145:0] load_buf [MAX_HOPS * BANDS * ANTENNAS];
+  logic [149:0] load_buf [MAX_HOPS * BANDS * ANTENNAS];
   task automatic load(input string name, input int n);
     int fd, got, r;
-    logic [145:0] value;
+    logic [149:0] value;
     fd = $fopen({vec_dir, "/", name}, "r");
     if (fd == 0) fail({"cannot open ", name});
     got = 0;
@@ -75,7 +75,7 @@ module band_detector_tb
 
   logic                 win_first, win_last;
   logic [15:0]          win_number;
-  logic [3:0]           win_iterations;
+  logic [3:0]           win_iterations, win_forget;
   logic [SLOTS-1:0]     slot_used, slot_new;
   logic [5*SLOTS-1:0]   slot_band;
   logic [BANDS-1:0]     band_flagged, band_unslotted;
@@ -85,10 +85,10 @@ module band_detector_tb
 
   band_detector dut (
     .clk, .rst, .hop_next, .next_hop, .input_hop_start, .energy_rd, .energy_band, .p_rd_vec,
-    .cfg_window_hops(cfg[123:112]), .cfg_iterations(cfg[107:104]),
+    .cfg_window_hops(cfg[123:112]), .cfg_iterations(cfg[107:104]), .cfg_forget_shift(cfg[111:108]),
     .cfg_thresh_on(cfg[103:88]), .cfg_thresh_off(cfg[87:72]), .cfg_floor_rank(cfg[69:64]),
     .cfg_force_on(cfg[63:32]), .cfg_force_off(cfg[31:0]),
-    .win_first, .win_last, .win_number, .win_iterations, .slot_used, .slot_new, .slot_band,
+    .win_first, .win_last, .win_number, .win_iterations, .win_forget, .slot_used, .slot_new, .slot_band,
     .band_flagged, .band_unslotted, .noise_floor, .band_energy, .window_count,
     .unslotted_event, .new_band_event, .decision_late
   );
@@ -108,16 +108,17 @@ module band_detector_tb
   end
 
   task automatic compare(input int h);
-    logic [145:0] e;
+    logic [149:0] e;
     e = hop_mem[h];
     if ({win_number, win_first, win_last, slot_used, slot_new, slot_band,
-         band_flagged, band_unslotted} !== e[145:8] || win_iterations !== e[3:0]) begin
-      $display("hop %0d: window %0d first %b last %b used %b new %b bands %h flagged %h unslotted %h iter %0d",
+         band_flagged, band_unslotted} !== e[145:8] || win_iterations !== e[3:0]
+        || win_forget !== e[149:146]) begin
+      $display("hop %0d: window %0d first %b last %b used %b new %b bands %h flagged %h unslotted %h iter %0d shift %0d",
                h, win_number, win_first, win_last, slot_used, slot_new, slot_band,
-               band_flagged, band_unslotted, win_iterations);
-      $display("   want window %0d first %b last %b used %b new %b bands %h flagged %h unslotted %h iter %0d",
+               band_flagged, band_unslotted, win_iterations, win_forget);
+      $display("   want window %0d first %b last %b used %b new %b bands %h flagged %h unslotted %h iter %0d shift %0d",
                e[145:130], e[129], e[128], e[127:120], e[119:112], e[111:72], e[71:40], e[39:8],
-               e[3:0]);
+               e[3:0], e[149:146]);
       errors++;
     end
     if (unslotted_events - unslotted_seen != int'(e[5]) || new_band_events - new_band_seen != int'(e[4])) begin

@@ -11,8 +11,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from nuller.detector import Decision, band_power, decide  # noqa: E402
-from nuller.params import (ANTENNAS, BANDS, FLOOR_RANK_DEFAULT, SLOTS,  # noqa: E402
-                           THRESH_OFF_DEFAULT, THRESH_ON_DEFAULT)
+from nuller.params import (ANTENNAS, BANDS, FLOOR_RANK_DEFAULT, FORGET_SHIFT_DEFAULT,  # noqa: E402
+                           SLOTS, THRESH_OFF_DEFAULT, THRESH_ON_DEFAULT)
 
 
 @dataclass
@@ -25,6 +25,7 @@ class Config:
     floor_rank: int = FLOOR_RANK_DEFAULT
     force_on: int = 0
     force_off: int = 0
+    forget_shift: int = FORGET_SHIFT_DEFAULT
 
 
 def word(re, im):
@@ -92,7 +93,8 @@ def scenario(seed):
 
     # equal energies: identical tones in many bands, a higher floor rank, shorter window
     events += [(len(hops) + 1, "floor_rank", 12), (len(hops) + 1, "thresh_on", 40),
-               (len(hops) + 4, "window_hops", 16), (len(hops) + 4, "iterations", 2)]
+               (len(hops) + 4, "window_hops", 16), (len(hops) + 4, "iterations", 2),
+               (len(hops) + 4, "forget_shift", 4)]
     for _ in range(40):
         X = hop_bands(rng, {}, noise=0.0)
         tone = hop_bands(rng, {0: 900.0}, noise=0.0)[:, 0]
@@ -114,7 +116,8 @@ def scenario(seed):
     # exactly eight candidates: forced bands 0 and 1 with noise only, six by threshold
     holders = {2: 3000.0, 6: 2800.0, 10: 2600.0, 14: 2400.0, 18: 2200.0, 22: 2000.0}
     events += [(len(hops) + 1, "window_hops", 8), (len(hops) + 1, "floor_rank", FLOOR_RANK_DEFAULT),
-               (len(hops) + 1, "thresh_on", THRESH_ON_DEFAULT), (len(hops) + 1, "force_on", bits(0, 1))]
+               (len(hops) + 1, "thresh_on", THRESH_ON_DEFAULT), (len(hops) + 1, "force_on", bits(0, 1)),
+               (len(hops) + 1, "forget_shift", 11)]
     run(6, holders)
     stretch(holders, windows=2)
 
@@ -167,6 +170,7 @@ def expected(hops, events, config):
             window_start, window_number = h, window_number + 1
             length = sampled.window_hops
             iterations = sampled.iterations
+            forget = sampled.forget_shift
             next_start = h + length
             boundaries.append(h)
             decisions.append(state)
@@ -180,6 +184,7 @@ def expected(hops, events, config):
             new=sum(1 << s for s in range(SLOTS) if slots.new[s]),
             band=sum(slots.band[s] << (5 * s) for s in range(SLOTS)),
             flagged=state.candidates, unslotted=state.unslotted, iterations=iterations,
+            forget=forget,
             unslotted_event=first and state.unslotted != 0,
             new_band_event=first and (state.candidates & ~flagged_before) != 0))
 
@@ -227,13 +232,13 @@ def write(out, hops, events, config):
             for a in range(ANTENNAS):
                 x_lines.append(f"{word(*X[a, b]):09x}")
     for e in per_hop:
-        value = ((e["number"] & 0xFFFF) << 130 | e["first"] << 129 | e["last"] << 128
+        value = (e["forget"] << 146 | (e["number"] & 0xFFFF) << 130 | e["first"] << 129 | e["last"] << 128
                  | e["used"] << 120 | e["new"] << 112 | e["band"] << 72
                  | e["flagged"] << 40 | e["unslotted"] << 8 | e["unslotted_event"] << 5
                  | e["new_band_event"] << 4 | e["iterations"])
-        hop_lines.append(f"{value:035x}")
+        hop_lines.append(f"{value:038x}")
     for c in config_rows:
-        value = (c.window_hops << 112 | c.iterations << 104 | c.thresh_on << 88
+        value = (c.window_hops << 112 | c.forget_shift << 108 | c.iterations << 104 | c.thresh_on << 88
                  | c.thresh_off << 72 | c.floor_rank << 64 | c.force_on << 32 | c.force_off)
         cfg_lines.append(f"{value:032x}")
     for d in decisions:
@@ -265,7 +270,7 @@ def main():
     if args.corrupt:
         path = args.out / "det_hop.hex"
         lines = path.read_text().split("\n")
-        lines[60] = f"{int(lines[60], 16) ^ (1 << 72):035x}"
+        lines[60] = f"{int(lines[60], 16) ^ (1 << 72):038x}"
         path.write_text("\n".join(lines))
 
 
