@@ -1886,13 +1886,15 @@ def tone_power(values, first, band):
     return float((np.abs(z @ phase) ** 2).sum())
 
 
-def suppression_db(check, ctx, segment, window, band, antennas):
-    """Tone suppression at the pins over the output hops of a window that no hop of another window reaches."""
-    first = 16 * (window.start + 8) + OUTPUT_OFFSET
+def suppression_db(check, ctx, segment, window, band, antennas, begin=None):
+    """Tone suppression at the pins over the output hops of a window, from hop `begin` (its start by default),
+    that no earlier hop reaches through the filter banks."""
+    begin = window.start if begin is None else begin
+    first = 16 * (begin + 8) + OUTPUT_OFFSET
     last = 16 * (window.start + window.length) + OUTPUT_OFFSET
     missing = [j for j in range(first, last) if j not in segment.received]
-    if not check.require(not missing and window.length > 16,
-                         f"window {window.number}: {len(missing)} of its output samples not received"):
+    if not check.require(not missing and last - first >= 16 * HOP,
+                         f"window {window.number}: {len(missing)} of its output samples not received or too few"):
         return None
     output = np.stack([segment.received[j] for j in range(first, last)], axis=1)[antennas]
     source = ctx.pins[antennas, segment.n0 + first - PROTOTYPE_DELAY:segment.n0 + last - PROTOTYPE_DELAY]
@@ -2087,11 +2089,16 @@ def check_card_return(check, ctx):
             check.require(kept >= spec["min_suppression_db"],
                           f"window {number}: card {'AB'[1 - card]} only {kept:.1f} dB down")
     check.note(f"card {'AB'[1 - card]}: interferer down " + ", ".join(levels) + f" dB in windows {k} to {k + 5}")
+    # The card is nulled again by the set of window k - 1 for the rest of window k + 1, not by those of
+    # windows k and k + 1, and from window k + 4 by that of window k + 2.
+    returned = suppression_db(check, ctx, segment, windows[k + 1], band, bank, back[0])
     waiting = suppression_db(check, ctx, segment, windows[k + 3], band, bank)
     nulled = suppression_db(check, ctx, segment, windows[k + 4], band, bank)
-    if waiting is not None and nulled is not None:
-        check.note(f"card {spec['card']}: interferer down {waiting:.1f} dB in window {k + 3} and {nulled:.1f} dB in "
-                   f"window {k + 4}")
+    if returned is not None and waiting is not None and nulled is not None:
+        check.note(f"card {spec['card']}: interferer down {returned:.1f} dB in window {k + 1} after the return, "
+                   f"{waiting:.1f} dB in window {k + 3} and {nulled:.1f} dB in window {k + 4}")
+        check.require(returned >= spec["min_suppression_db"], f"card {spec['card']} only {returned:.1f} dB down "
+                                                              f"in window {k + 1} after its return")
         check.require(waiting <= spec["max_pass_db"], f"card {spec['card']} already {waiting:.1f} dB down in "
                                                       f"window {k + 3}")
         check.require(nulled >= spec["min_suppression_db"], f"card {spec['card']} only {nulled:.1f} dB down in "
