@@ -752,6 +752,34 @@ Configuration and the datapath
        WINDOW_HOPS at 1 and ``W - 4`` each set the next window, in the
        RTL and in the model. A write after ``W - 4`` and the four-clock
        limit are not tested
+   * - FORGET_SHIFT write and the window boundary
+     - FORGET_SHIFT is sampled in the boundary clock with WINDOW_HOPS and
+       ITERATIONS, under the same four-clock rule. Every hop of the window
+       uses the shift in force at its start, and a new shift makes no slot
+       fresh.
+     - top_forgetting_shift, in part: 1, 11 and 9 written at positions 1,
+       30 and ``W - 4`` each set the next window, so windows 0 to 5 use 9,
+       9, 9, 1, 11 and 9, bit exact with the model. A write after
+       ``W - 4`` and the four-clock limit are not tested
+   * - FORGET_SHIFT write of 0 or 12 to 15, or with bits set above bit 3
+     - Rejected. The register keeps its value, IRQ_STATUS bit 5 is set,
+       CNT_REJECTED counts once and the shift in force does not change.
+     - top_forgetting_shift: 0, 12, 15, 0x15 and 0x80000003 each leave 9,
+       set bit 5 again after it was cleared and count CNT_REJECTED up from
+       1 to 5, and a 4 written after them is taken at the next boundary
+   * - FORGET_SHIFT write whose request clock falls in a core or device
+       reset
+     - Dropped, like any write. A core reset keeps the value held before
+       it, and the next alignment uses it from its first window. A device
+       reset returns FORGET_SHIFT to 9.
+     - top_meet_reset_core_fast, in part, SCLK out of specification:
+       writes of 1 to 10 over a held 11 that reach the core before the core
+       reset ends read back 11, and later ones read back their value. That
+       test nulls nothing, so the shift the datapath then uses is not
+       observed. top_forgetting_resets: 7 reads back after link, eigen and
+       core resets and the windows after the core reset use it bit exact
+       with the model, and rst_n returns 7 and then 3 to 9. A FORGET_SHIFT
+       write during rst_n is not tested
    * - THRESH_ON, THRESH_OFF, FLOOR_RANK, FORCE_ON or FORCE_OFF write and
        the decision for the next window
      - The detector samples all five when its decision starts, 391 core
@@ -819,10 +847,28 @@ Configuration and the datapath
        so by band number), BAND_UNSLOTTED reads 0x400, CNT_UNSLOTTED
        counts 3 over three decisions and IRQ_STATUS bit 2 is set
    * - A band leaves its slot and another band takes it at one boundary
-     - The new band passes through until a vector computed for it arrives
-       two windows later, then it is nulled.
+     - The slot starts fresh, so nothing of the old band's covariance is
+       left. The new band passes through until a vector computed for it
+       arrives two windows later, then it is nulled.
      - top_slot_reassign: bit exact with the model, which shows at least
-       two new slot assignments
+       two new slot assignments and slot 7 fresh in window 4.
+       top_forgetting_reassign: band 5, 40 dB above the noise, leaves slot
+       7 to band 20, 30 dB above it, at window 5. The slot is fresh in the
+       model, SLOT_7 reads new, then held, then nulled in windows 5 to 7,
+       and band 20's interferer is at most 3 dB down at the pins in window
+       6 and at least 25 dB in window 7
+   * - A band becomes a candidate next to flagged bands while the slots are
+       full, and a holder clears at a later decision
+     - Holders rank before every other unforced candidate, so the new band
+       is unslotted until a slot is free and then takes it, fresh. No band
+       that stays a candidate changes slot or loses its null.
+     - top_forgetting_slot_keep: band 12 (33 dB) starts between bands 11
+       and 13 as band 11 clears, with five forced bands and bands 9 and 13
+       (31 and 32 dB) holding the other slots. Band 12 is unslotted in
+       window 4 and takes band 11's slot, the only fresh one, in window 5.
+       SLOT_0 to SLOT_7 read in every window match the model and show no
+       band moving, and bands 9 and 13 are nulled in every hop of windows 3
+       to 7
    * - ANT_ENABLE write and the hop boundary
      - The front end samples ANT_ENABLE once per hop, when it reads the
        hop's first sample from the elastic buffers. A write whose request
@@ -927,6 +973,21 @@ Links and antennas
        is away, 0x00FF in both halves after relock and 0xFFFF in bits 15
        to 0 with bits 31 to 16 clear 300 hops later. CNT_CLKLOSS_A reads
        1, invalid antennas are zero at the projection output
+   * - Card A lost in window ``k`` and back in window ``k + 1``
+     - The loss makes nothing fresh. Window ``k + 2`` is the first whose
+       mask holds card A again, so every used slot starts fresh there. Card
+       B keeps its null throughout. Card A is nulled by the set of window
+       ``k - 1`` for the rest of window ``k + 1``, passes through in
+       windows ``k + 2`` and ``k + 3``, where ANT_VALID bits 31:16 show it
+       as not yet nulled, and is nulled from window ``k + 4``.
+     - top_forgetting_card_loss, with 64-hop windows (lost at position 29
+       of window 3, back at position 14 of window 4): no slot fresh in
+       windows 3, 4, 6 and 7 and slot 0 fresh in window 5 in the model,
+       ANT_VALID 0x0000FFFF in window 4, 0x00FFFFFF in windows 5 and 6 and
+       0x0000FFFF in windows 7 and 8. At the pins card B's interferer is at
+       least 25 dB down in each of windows 3 to 8, and card A's at least
+       25 dB down after its return in window 4 and in window 7 and at most
+       3 dB in window 6
    * - ANT_ENABLE bit cleared and a card loss on the same antennas
      - An antenna is valid only while its link is valid and its enable
        bit is set, so ANT_VALID shows it invalid if either applies.
@@ -1149,8 +1210,8 @@ at 100 MHz and writes at 250 MHz with 5 ns lead, lag and gap.
      - Dropped. It is not carried out when the reset ends.
      - top_spi_handshake: THRESH_ON written while rst_n is held low reads
        0xA0 afterwards. Core soft reset: top_meet_reset_core_fast, SCLK
-       out of specification. CAPTURE_PAGE writes that reach the core
-       before the reset ends are dropped and later ones land
+       out of specification. CAPTURE_PAGE and FORGET_SHIFT writes that
+       reach the core before the reset ends are dropped and later ones land
    * - An access whose request clock is the first or second clock after a
        reset ends
      - Carried out normally.
@@ -1162,7 +1223,8 @@ at 100 MHz and writes at 250 MHz with 5 ns lead, lag and gap.
        counters, IRQ_STATUS and the capture state clear.
      - top_resets and top_card_skew: the 64-hop window and two iterations
        written before the core reset stay in force, window by window as
-       in the model. Counters and IRQ_STATUS:
+       in the model. top_forgetting_resets: FORGET_SHIFT 7 stays in force
+       and reads back after the core reset. Counters and IRQ_STATUS:
        top_meet_reset_core_contents, where CNT_FRAME_ERR_A, CNT_REJECTED
        and CNT_SPI_ERROR read 1 before and 0 after, IRQ_STATUS reads 0
        with irq_n released, and the nine RW registers read back keep
@@ -1178,4 +1240,4 @@ at 100 MHz and writes at 250 MHz with 5 ns lead, lag and gap.
    * - Link or eigen reset and an SPI access
      - The register port is not affected.
      - top_resets: ID and VERSION read right after each link and eigen
-       reset
+       reset. top_forgetting_resets: FORGET_SHIFT reads 7 right after each
