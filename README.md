@@ -39,7 +39,7 @@ first):
 
 It regenerates every generated file and compares it with the committed
 copy, checks the constraints, lints the RTL, runs the model tests, the unit
-testbenches, 37 top-level tests at the pins (Verilator) and the four-state
+testbenches, 42 top-level tests at the pins (Verilator) and the four-state
 run (Icarus), synthesizes the whole design and packs it for the device,
 checks every clock crossing in the netlist and runs the planted-fault
 table. The full-size runs are outside CI:
@@ -49,9 +49,24 @@ table. The full-size runs are outside CI:
 | `make pnr` | place and route on seeds 1 to 4 side by side, then per seed every endpoint's slack, every crossing bit against its bound, hold with the clock network, the clock check, the pin delays, the floorplan use and a placement picture; all in `build/pnr/` |
 | `make perf` | full-size performance measurements in the model, record in `runs/perf-full.md` |
 | `make long` | the full-length run (eight 1 ms windows at the stated rates) in Verilator, then the same logs with each planted wrong expectation |
-| `make coverage` | line coverage of `rtl/` by all 46 top-level tests, and by the unit testbenches beside it |
+| `make coverage` | line coverage of `rtl/` by all 51 top-level tests, and by the unit testbenches beside it |
 | `make netlist` | the smoke test on the synthesized netlist at the pins |
 | `make release` | all of the above and `make test`, with `-k` so that one failure hides no other |
+
+Five top-level tests cover exponential forgetting, all in CI:
+`forgetting_reassign` (DR-5), `forgetting_slot_keep` (DR-19),
+`forgetting_card_loss`, `forgetting_shift` and `forgetting_resets`. Every
+top-level test also recomputes each window's fresh slots from the model's
+slot tables and masks. Seven earlier tests changed meaning with the block
+window gone. `slot_reassign`, `card_loss` and `dead_window` now check where
+a slot starts fresh (a new band, a returning card, antennas enabled again),
+and the history kept across a card loss or an empty window is what their
+bit-exact comparison now judges. `spi_handshake` and `link_errors` wrote 0
+to FORGET_SHIFT, which is now rejected, so they write a legal value and read
+it back. `meet_reset_core_fast` also sweeps FORGET_SHIFT writes across the
+end of a core reset, and the FORGET_SHIFT of 3 that
+`meet_reset_core_contents` keeps across a core reset now sets the shift the
+datapath uses.
 
 `build/` is meant to be a link to a folder outside the checkout. Every stage
 of `make synth` and `make pnr` is skipped only when the content of its
