@@ -778,8 +778,8 @@ Configuration and the datapath
        test nulls nothing, so the shift the datapath then uses is not
        observed. top_forgetting_resets: 7 reads back after link, eigen and
        core resets and the windows after the core reset use it bit exact
-       with the model, and rst_n returns 7 and then 3 to 9. A FORGET_SHIFT
-       write during rst_n is not tested
+       with the model, rst_n returns 7 and then 3 to 9, and a write of 6
+       while rst_n is held low reads back 9
    * - THRESH_ON, THRESH_OFF, FLOOR_RANK, FORCE_ON or FORCE_OFF write and
        the decision for the next window
      - The detector samples all five when its decision starts, 391 core
