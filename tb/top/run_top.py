@@ -1886,17 +1886,20 @@ def tone_power(values, first, band):
     return float((np.abs(z @ phase) ** 2).sum())
 
 
-def suppression_db(check, ctx, segment, window, band, antennas, begin=None):
-    """Tone suppression at the pins over the output hops of a window, from hop `begin` (its start by default),
-    that no earlier hop reaches through the filter banks."""
+def suppression_db(check, ctx, segment, window, band, antennas, begin=None, y=None):
+    """Tone suppression at the pins, or in the model output y, over the output hops of a window from hop `begin`
+    (its start by default) that no earlier hop reaches through the filter banks."""
     begin = window.start if begin is None else begin
     first = 16 * (begin + 8) + OUTPUT_OFFSET
     last = 16 * (window.start + window.length) + OUTPUT_OFFSET
-    missing = [j for j in range(first, last) if j not in segment.received]
-    if not check.require(not missing and last - first >= 16 * HOP,
-                         f"window {window.number}: {len(missing)} of its output samples not received or too few"):
-        return None
-    output = np.stack([segment.received[j] for j in range(first, last)], axis=1)[antennas]
+    if y is None:
+        missing = [j for j in range(first, last) if j not in segment.received]
+        if not check.require(not missing and last - first >= 16 * HOP,
+                             f"window {window.number}: {len(missing)} of its output samples not received or too few"):
+            return None
+        output = np.stack([segment.received[j] for j in range(first, last)], axis=1)[antennas]
+    else:
+        output = y[antennas, first:last]
     source = ctx.pins[antennas, segment.n0 + first - PROTOTYPE_DELAY:segment.n0 + last - PROTOTYPE_DELAY]
     return 10 * math.log10(tone_power(source, first, band) / max(tone_power(output, first, band), 1e-9))
 
@@ -1960,6 +1963,15 @@ def check_reassign_fresh(check, ctx):
                    f"{nulled:.1f} dB in window {k + 2}")
         check.require(passed <= spec["max_pass_db"], f"band {new} already {passed:.1f} dB down in window {k + 1}")
         check.require(nulled >= spec["min_suppression_db"], f"band {new} only {nulled:.1f} dB down in window {k + 2}")
+
+    # the same input through the model without fresh starts, to show that the stimulus needs them
+    x, masks = model_input(segment, ctx.logs, ctx.pins, check)
+    if x is not None:
+        kept = Nuller(segment.config).run(x, masks, segment.events, fresh_start=False)
+        stale = suppression_db(check, ctx, segment, kept.windows[k + 2], new, every, y=kept.y)
+        check.note(f"without fresh starts the model leaves band {new} {stale:.1f} dB down in window {k + 2}")
+        check.require(stale <= spec["max_stale_db"], f"band {new} is {stale:.1f} dB down in window {k + 2} even "
+                                                     f"without fresh starts, so the test does not need them")
 
 
 def held_bands(values):
