@@ -67,8 +67,9 @@ it. The README gives the commit and run of every result.
      - medium
      - A per-slot fresh flag makes the first touch write ``x x^H`` without
        reading. This belongs to the forgetting release.
-     - Forgetting-release test ``forgetting_reassign`` (open, the release
-       is not built, see the known issues)
+     - Top-level tests ``forgetting_reassign`` (the new band nulled from
+       its first hand-over, and not nulled by the model without fresh
+       starts) and ``forgetting_card_loss`` (a valid-mask change)
    * - DR-6
      - The output phase after a core reset depended on which card locked
        first, and a read point four samples after the marker left the later
