@@ -605,6 +605,17 @@ def next_id(rows):
     return f"F{max(numbers, default=0) + 1:03d}"
 
 
+def changed_lines(path, since):
+    """Indices of the lines of path added or rewritten since a git revision."""
+    diff = subprocess.run(["git", "diff", "-U0", since, "--", path], cwd=ROOT, check=True,
+                          capture_output=True, text=True).stdout
+    found = set()
+    for start, count in re.findall(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff, re.MULTILINE):
+        count = 1 if count == "" else int(count)
+        found.update(range(int(start) - 1, int(start) - 1 + count))
+    return found
+
+
 def draw(args):
     rows = load_table()
     previous = [dict(row) for row in rows]
@@ -622,6 +633,13 @@ def draw(args):
         for path in CONSTRAINT_FILES:
             checks[path] = CONSTRAINT_CHECK
 
+    if args.group:
+        groups = {name: value for name, value in groups.items() if name in args.group}
+        if not groups:
+            raise SystemExit(f"no group named {' '.join(args.group)}")
+    changed = {path: changed_lines(path, args.since) for _, files in groups.values() for path in files} \
+        if args.since else None
+
     taken = {(row["file"], normal(row["line"])) for row in rows}
     balls = load_balls() if args.kind in (None, "constraint") else None
     for _ in range(args.count):
@@ -637,6 +655,8 @@ def draw(args):
         for path in files:
             lines = read_lines(path)
             for index, operators in candidate_lines(kind, path):
+                if changed is not None and index not in changed[path]:
+                    continue
                 if (path, normal(lines[index])) not in taken:
                     pool.append((path, index, operators))
         if not pool:
@@ -813,6 +833,8 @@ def main():
     drawing.add_argument("--count", type=int, required=True)
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--kind", choices=["rtl", "constraint"])
+    drawing.add_argument("--group", nargs="+", help="draw only in these groups (unit names or constraints)")
+    drawing.add_argument("--since", help="draw only on lines added or rewritten since this git revision")
     running = commands.add_parser("run")
     running.add_argument("--id", nargs="+")
     running.add_argument("--keep", action="store_true", help="keep the faulted copies")
