@@ -17,6 +17,8 @@ DEVICE = "LFE5U-85F"
 SPEED = "speed_7"
 EDGE_CLOCK_MHZ = 184.32
 UNIT_LIMIT = 20
+# endpoints named under each clock as the ones that set its tolerated skew
+LIMITING = 3
 
 # every wire a global clock route may use, from the DCC to the pin of a cell
 PRIMARY_WIRES = [
@@ -397,6 +399,7 @@ def check_seed(folder, seed, allowance, structure, figures):
             "worst": min(e["skew_slack"] for e in checked),
             "failing": failing,
             "relations": collections.Counter(e["relation"] for e in failing),
+            "limiting": sorted(checked, key=lambda e: e["skew_slack"])[:LIMITING],
             "tolerated": {kind: round(min(e["skew_slack"] for e in checked if e["relation"] == kind) + allowance, 3)
                           for kind in RELATIONS if any(e["relation"] == kind for e in checked)},
             "oddr": (len(oddr),
@@ -417,6 +420,9 @@ def report(result, allowance):
                      f"{len(figures['failing'])} failing, {state}")
         lines.append(f"  {'':10s} largest skew tolerated by clock relation: " +
                      ", ".join(f"{kind} {value:.3f} ns" for kind, value in figures["tolerated"].items()))
+        for e in figures["limiting"]:
+            lines.append(f"  {'':10s} limiting: {e['hold_start']} -> {e['cell']}.{e['port']} "
+                         f"({e['relation']}), tolerates {e['skew_slack'] + allowance:.3f} ns")
         count, setup, hold = figures["oddr"]
         if count:
             lines.append(f"  {'':10s} ODDRX2F data from the core: {count} endpoints, setup slack {setup:.3f} ns, "
