@@ -481,8 +481,21 @@ def configuration_at(logs, start, device_reset):
     return config
 
 
+# The detector takes its registers 391 clocks before a window boundary, and a
+# write reaches it four clocks after its request clock.
+DECISION_LEAD = 391
+CONFIG_DELAY = 4
+
+
+def boundary_lead(boundary_logged, commit_logged):
+    """Boundary clock minus request clock, from a window's logged time (two clocks after its boundary) and a
+    write's logged commit (one clock after its request)."""
+    return int(round((boundary_logged - commit_logged) / CORE_PERIOD)) - 1
+
+
 def model_events(segment, logs, check):
     starts = {number: hop for number, hop, _, t in logs.windows if segment.start <= t < segment.end}
+    logged = {number: t for number, _, _, t in logs.windows if segment.start <= t < segment.end}
     events = []
     for address, value, rejected, hop, window, t in logs.regwrites:
         if not segment.start <= t < segment.end or address not in MODEL_REGISTERS:
@@ -494,10 +507,10 @@ def model_events(segment, logs, check):
         if following is None:
             continue
 
-        # The detector samples its registers eight clocks before position W - 2,
-        # so a write in the last two hops of a window is for the window after next.
-        if MODEL_REGISTERS[address] in DETECTOR_REGISTERS and following - hop <= 2:
-            if window + 2 in starts:
+        if MODEL_REGISTERS[address] in DETECTOR_REGISTERS:
+            if boundary_lead(logged[window + 1], t) >= DECISION_LEAD + CONFIG_DELAY:
+                events.append((following, MODEL_REGISTERS[address], value))
+            elif window + 2 in starts:
                 events.append((starts[window + 2], MODEL_REGISTERS[address], value))
             continue
 
