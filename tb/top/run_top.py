@@ -1515,6 +1515,58 @@ def check_energy_bursts(check, ctx):
         check.note(f"NOISE_FLOOR changes between {max(old):.0f} and {min(new):.0f} clocks after the decision starts")
 
 
+def check_decision_edge(check, ctx):
+    """Threshold writes requested a planned number of clocks before a window boundary, on either side of the last
+    request clock that reaches the decision for that window. Each write's band must first be a candidate in the
+    window that the measured request clock gives, in the BAND_FLAGGED reads and in the model, and the model must
+    null it from the first hop two windows later."""
+    logs = ctx.logs
+    planted = getattr(ctx, "plant", None) == "meeting"
+    segment = ctx.segments[-1] if ctx.segments else None
+    model = getattr(segment, "model", None)
+    if not check.require(model is not None, "no model run"):
+        return
+    logged = {number: t for number, _, _, t in logs.windows if t >= segment.start}
+    flagged = {int(name[len("flagged_w"):]): value for name, _, value, _, _ in logs.reads
+               if name.startswith("flagged_w")}
+    for k, edge in enumerate(ctx.case["decision_edge"]):
+        address, value, band = int(edge["address"], 16), int(edge["value"], 16), edge["band"]
+        boundary = edge["boundary"]
+        commits = [t for a, v, rejected, _, _, t in logs.regwrites
+                   if a == address and v == value and not rejected and t >= segment.start]
+        if not check.require(commits and boundary in logged, f"write {value:#010x} to {address:#06x} or the "
+                                                             f"boundary of window {boundary} not logged"):
+            continue
+        lead = boundary_lead(logged[boundary], commits[0])
+        check.require(lead == edge["lead"], f"write {value:#010x} to {address:#06x} requested {lead} clocks before "
+                                            f"the boundary of window {boundary}, {edge['lead']} planned")
+        reaches = boundary if lead >= DECISION_LEAD + CONFIG_DELAY else boundary + 1
+        reaches += planted and k == 0
+        windows = range(boundary - 1, reaches + 1)
+
+        # the RTL's candidates, read early in each window
+        missing = [n for n in windows if n not in flagged]
+        if check.require(not missing, f"BAND_FLAGGED not read in windows {missing}"):
+            rtl = [n for n in windows if flagged[n] >> band & 1]
+            check.require(rtl == [reaches], f"band {band} a candidate in windows {rtl} of {list(windows)} in the "
+                                            f"RTL, written {lead} clocks before boundary {boundary}")
+
+        # the model's decisions and nulling
+        if not check.require(len(model.windows) > reaches + 2, f"model window {reaches + 2} missing"):
+            continue
+        candidate = [n for n in windows if model.windows[n].decision.candidates >> band & 1]
+        check.require(candidate == [reaches], f"band {band} a candidate in model windows {candidate} of "
+                                              f"{list(windows)}, written {lead} clocks before boundary {boundary}")
+        nulled = [h for h in np.flatnonzero(model.nulled_slots)
+                  if model.windows[model.window[h]].slots.holder(band) is not None
+                  and model.nulled_slots[h] >> model.windows[model.window[h]].slots.holder(band) & 1]
+        start = model.windows[reaches + 2].start
+        check.require(nulled and nulled[0] == start, f"band {band} first nulled at model hop "
+                                                     f"{nulled[0] if nulled else None}, hop {start} expected")
+        check.note(f"{address:#06x} = {value:#06x} requested {lead} clocks before boundary {boundary}: band {band} "
+                   f"a candidate from window {reaches} and nulled from hop {start}")
+
+
 MEET_CHECKS = {
     "meet_link_enable_loss": [check_expected_reads],
     "meet_link_reset_counters": [check_expected_reads],
@@ -1529,6 +1581,7 @@ MEET_CHECKS = {
     "meet_reset_core_fast": [check_core_reset_access],
     "meet_spi_window_burst": [check_window_bursts],
     "meet_spi_energy_burst": [check_energy_bursts],
+    "meet_config_decision_edge": [check_decision_edge, check_expected_reads],
 }
 
 
