@@ -502,7 +502,9 @@ WINDOW_HOPS and ITERATIONS are sampled at the window boundary, and a
 solve of window ``k`` uses the iteration count of window ``k + 1``. The
 thresholds, the floor rank and the overrides are sampled when the detector
 starts its decision for the next window, 391 core clocks before that
-window's boundary. ANT_ENABLE is sampled once per hop. An antenna whose
+window's boundary. A write to one of them reaches that decision when its
+request clock is 395 or more clocks before the boundary, and the decision
+after it otherwise. ANT_ENABLE is sampled once per hop. An antenna whose
 enable bit is 0 is invalid in the same way as one on a lost card. Its
 samples are zero, it leaves the covariance, and it is zero at the
 projection output. AB_OFFSET is used only while the core waits to align after a
@@ -541,7 +543,9 @@ window, nulled when the projection uses a valid vector computed for that
 band, and new when it holds a band it did not hold in the window before.
 BAND_ENERGY and NOISE_FLOOR already describe the decision for the next
 window. The band energies are written band by band in the hop before that
-decision starts, and the floor about 170 core clocks into it.
+decision starts. A NOISE_FLOOR read shows the new floor when its request
+clock is 170 or more core clocks after the decision starts (221 before the
+boundary), and the old floor up to 169.
 
 Counters are 32 bits, count once per event and stop at 0xFFFFFFFF.
 CNT_LATE_SOLVE counts late solves, late detector decisions and covariance
@@ -697,15 +701,14 @@ SPI port and register file
        starts
      - The energies are written band by band during that hop, so the
        burst can return some bands of the new run and some of the old.
-       NOISE_FLOOR changes about 170 core clocks after the decision
-       starts.
+       A NOISE_FLOOR read whose request clock is 170 or more clocks after
+       the decision starts shows the new floor.
      - top_meet_spi_energy_burst: four bursts read bands 3, 12, 20 and 29 in
        the hop before a decision. Words requested before that hop match the
        old run in the model, words after the decision starts the new run, and
-       each burst returns both. NOISE_FLOOR, read once a window from 100 to
-       240 clocks after the decision starts (taken as 391 clocks before the
-       boundary), shows the old floor up to 167 clocks and the new one from
-       168
+       each burst returns both. NOISE_FLOOR, read once a window from 103 to
+       243 clocks after the decision starts, shows the old floor up to 169
+       clocks and the new one from 170
    * - Counter clear (any write to 0x0030 to 0x0039) and an increment of
        the same counter. Stimulus: single frame errors on card A's frame
        pair, with CNT_FRAME_ERR_A cleared by writes whose last SCLK edge
@@ -750,17 +753,22 @@ Configuration and the datapath
    * - THRESH_ON, THRESH_OFF, FLOOR_RANK, FORCE_ON or FORCE_OFF write and
        the decision for the next window
      - The detector samples all five when its decision starts, 391 core
-       clocks before the boundary (eight clocks before window position
-       ``W - 2``). A write whose request clock is at least four clocks
-       before that point applies to the next window, and a later one to
-       the window after. Stimulus: FORCE_ON of an empty band at position
-       ``W - 4`` (BAND_FLAGGED shows it from the next boundary) and at
-       position ``W - 1`` (it shows one window later).
-     - top_meet_config_decision, in part: FORCE_ON of an empty band written
-       at ``W - 4`` shows in BAND_FLAGGED from the next boundary, and one
-       written at ``W - 2`` or ``W - 1`` one window later, in the RTL and in
-       the model. The other four registers and the four-clock limit are not
-       tested
+       clocks before the boundary (seven clocks before window position
+       ``W - 2`` starts). A write whose request clock is 395 or more clocks
+       before the boundary applies to the next window, and a later one to
+       the window after. Stimulus: THRESH_ON written so that a band with an
+       interferer becomes a candidate, requested 395 and 394 clocks before
+       a boundary.
+     - top_meet_config_decision_edge, in part: with THRESH_ON at 0xFFFF, a
+       write of 200.0 requested 395 clocks before the boundary of window 2
+       makes band 5 (30 dB) a candidate from window 2, and a write of 10.0
+       requested 394 clocks before the boundary of window 3 makes band 20
+       (15 dB) one from window 4, in BAND_FLAGGED and in the model, and the
+       model nulls each from the first hop two windows later.
+       top_meet_config_decision: FORCE_ON of an empty band written at
+       ``W - 4`` shows in BAND_FLAGGED from the next boundary, and one
+       written at ``W - 2`` or ``W - 1`` one window later. THRESH_OFF,
+       FLOOR_RANK and FORCE_OFF are not tested at the limit
    * - FORCE_ON on a band that the detector also flags
      - The band is a candidate and ranks as forced. No new-band event is
        raised if it was a candidate at the previous decision.

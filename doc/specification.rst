@@ -333,10 +333,11 @@ ends two hops before that window starts::
 
    E[b] = sum(p[h][b] for h in (k+1)W - 2 - W .. (k+1)W - 3)
 
-Hops before hop 0 contribute zero. The two-hop lead gives the detector
-384 clocks to decide after the last energy arrives, and it delays a flag by
-no more than 4.2 us. When the window length changes, the run for window
-``k + 1`` starts two hops before window ``k`` and ends three hops before
+Hops before hop 0 contribute zero. The decision starts 391 clocks before
+the boundary, in the clock after the last energy of the run is summed, and
+its result is ready 50 clocks before the boundary. The two-hop lead delays
+a flag by no more than 4.2 us. When the window length changes, the run for
+window ``k + 1`` starts two hops before window ``k`` and ends three hops before
 window ``k + 1``, so it is as long as window ``k``. Window 0 starts at hop 0
 and is decided in the same way from all-zero energies, so only forced bands
 hold slots in it. The floor is an order statistic of the 32 energies.

@@ -39,7 +39,7 @@ first):
 
 It regenerates every generated file and compares it with the committed
 copy, checks the constraints, lints the RTL, runs the model tests, the unit
-testbenches, 37 top-level tests at the pins (Verilator) and the four-state
+testbenches, 38 top-level tests at the pins (Verilator) and the four-state
 run (Icarus), synthesizes the whole design and packs it for the device,
 checks every clock crossing in the netlist and runs the planted-fault
 table. The full-size runs are outside CI:
@@ -49,7 +49,7 @@ table. The full-size runs are outside CI:
 | `make pnr` | place and route on seeds 1 to 4 side by side, then per seed every endpoint's slack, every crossing bit against its bound, hold with the clock network, the clock check, the pin delays, the floorplan use and a placement picture; all in `build/pnr/` |
 | `make perf` | full-size performance measurements in the model, record in `runs/perf-full.md` |
 | `make long` | the full-length run (eight 1 ms windows at the stated rates) in Verilator, then the same logs with each planted wrong expectation |
-| `make coverage` | line coverage of `rtl/` by all 46 top-level tests, and by the unit testbenches beside it |
+| `make coverage` | line coverage of `rtl/` by all 47 top-level tests, and by the unit testbenches beside it |
 | `make netlist` | the smoke test on the synthesized netlist at the pins |
 | `make release` | all of the above and `make test`, with `-k` so that one failure hides no other |
 
@@ -222,10 +222,12 @@ Each entry gives the figure, the cause and what was tried.
     solver's empty-length branch (`eigen_solver.sv` lines 645 and 646).
 13. **Interface rows.** Every row of the interface document's tables of
     where requests meet names its test, but several are covered in part
-    (the document says which part). The document gives the decision start
-    as 391 core clocks before the window boundary and also as eight clocks
-    before position W - 2, which is 392; no test pins the exact clock, and
-    NOISE_FLOOR changes 167 to 168 clocks after the 391-clock point.
+    (the document says which part). The detector's decision starts 391 core
+    clocks before the window boundary. THRESH_ON writes requested 395 and
+    394 clocks before a boundary pin the last clock that reaches it, and
+    NOISE_FLOOR reads show the new floor from 170 clocks after it.
+    THRESH_OFF, FLOOR_RANK and FORCE_OFF are sampled in the same clock but
+    are not tested at that limit.
 14. **Netlist smoke test only.** The synthesized netlist runs the smoke case
     only, with Yosys's models of the logic cells and our own models of
     DP16KD, MULT18X18D and the clock and I/O primitives. It is not in CI
