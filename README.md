@@ -97,7 +97,7 @@ Figures come from the run and commit named beside them. "Release run" is
 | External interfaces | a timing budget for each, assumed figures marked | receive and transmit links, SPI port, reference clock, reset, trigger and interrupt pins; at 25 MHz MISO leaves 9.59 ns for the master's setup on seed 1 (9.32 ns on seed 4), so a 5 ns master has 4.6 ns of margin | yes, on marked assumptions | `doc/link_io.rst`, `doc/io_timing.rst` from the release run's seed 1 |
 | Every unit alone, out of context | about 123 MHz (eigen solver about 82 MHz) | every unit meets on seeds 1 to 3 | yes | `runs/ooc-*.md`, 9d2962f, 92cad79, ceb1a8c and 31db816 |
 | Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,400.224 to 2,400.699 core clocks at the pins in every top-level test, 2,399.224 after a core reset; unchanged across the relock of the full-length run (2,400.4540 and 2,400.3120 core clocks with the wander taken out, before and after) | yes | release run, fe19a3b |
-| RTL bit exact with the model | every output sample | 46 top-level tests bit exact at the pins (37 in CI), 13 unit testbenches, 61,417 words of the full-length run | yes | release run, fe19a3b |
+| RTL bit exact with the model | every output sample | 46 top-level tests bit exact at the pins (37 in CI), 13 unit testbenches, 61,417 words of the full-length run; all 47 top-level tests with `meet_config_decision_edge` (38 in CI) | yes | release run, fe19a3b; `run_top.py --all`, 41e7a4c |
 | Full-length run at the stated rates | 7.68 MS/s per antenna, 368.64 Mb/s per pair, 5.7 covariance updates a core clock | eight 1 ms windows bit exact; card rates within the wander's allowance, baseband rates within 0.01 ppm of the reference, 5.6667 updates a clock with eight slots against 5.6667 needed, no buffer over- or underflow | yes | release run `make long`, fe19a3b |
 | Relock after a clock loss | within 1 ms, same latency | card valid 9.46 us after its clock returned, latency unchanged | yes | release run `make long`, fe19a3b |
 | Reconstruction error, no band flagged | 45 dB below the signal, noise at -26 dBFS | 89.2 dB | yes | release run `make perf`, fe19a3b |
