@@ -877,7 +877,9 @@ def summarize_direction(record, results):
         f"change, and FORGET_SHIFT is {change['shift']}. Suppression is that of the new direction alone in each "
         f"window. The prediction is the floating-point null of the dominant eigenvector of the two directions "
         f"weighted by the forgetting, without noise or the wanted signal, for the vector set in use. The old "
-        f"direction was suppressed {f1(change['before'])} dB in window k - 1."] + [""] + table(
+        f"direction was suppressed {f1(change['before'])} dB in window k - 1. The specification predicts about "
+        "11, 21 and 30 dB from the vectors of windows k, k + 1 and k + 2, so a null from window k + 4, where the "
+        "block window of release 1.0 nulled from window k + 2."] + [""] + table(
         ("Window", "Vectors from window", "Slot", "Fresh", "Suppression (dB)", "Prediction (dB)"),
         [(relative(row["window"]), relative(row["vectors"]) if row["vectors"] is not None else "none", row["slot"],
           row["fresh"], f1(row["suppression"]), f1(row["predicted"])) for row in rows]))
@@ -1022,9 +1024,13 @@ def write(path, record, command, seconds, jobs, cases):
         lines.pop()
     lines += ["", "## Not covered", "",
               "The run checks the model alone, not the RTL, and only the default forgetting shift. Each "
-              "geometry is run with one seed, every source is fixed in direction, and the only wanted signal is "
-              "the one carrier. Component figures apply the projection's own rounding to each component, so the "
-              "component outputs add up to the composite output only to within that rounding."]
+              "geometry is run with one seed, every source but the one of the direction-change run is fixed in "
+              "direction, and the only wanted signal is the one carrier. The suppression and loss bars are taken "
+              "in the fourth window with the vectors of the second, the first window in which the interferer's "
+              "band held a slot, so the covariance behind them holds only the 480 hops since the slot's fresh "
+              "start and not a settled exponential average. Component figures apply the projection's own "
+              "rounding to each component, so the component outputs add up to the composite output only to "
+              "within that rounding."]
     for title, body in record.sections:
         lines += ["", f"## {title}", ""] + body
     pathlib.Path(path).parent.mkdir(parents=True, exist_ok=True)
