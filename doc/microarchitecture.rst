@@ -183,6 +183,9 @@ The band detector owns window numbering and the slot table. With every
    * - ``win_hops``
      - 12
      - window length in force for the window
+   * - ``win_forget``
+     - 4
+     - forgetting shift ``f`` in force for the window
    * - ``slot_used``
      - 8
      - slot holds a band in the window
@@ -202,6 +205,62 @@ The decision for window 0 starts on ``input_hop_start``, the front end's
 detector's reset. That is hop 0 entering the core, about 450 clocks before
 its ``hop_next``. The result is ready 342 clocks after ``input_hop_start``,
 which leaves 108 clocks before the first boundary.
+
+Covariance accumulator
+----------------------
+
+The accumulator keeps the window control signals and ``ready_mask`` of
+every ``hop_ready`` for the whole hop. It fetches the vector of each used
+slot through port C on a fixed schedule and copies it into six lanes. Lane
+``n`` owns the entries with ``e mod 6 = n`` and their bank, and starts ``n``
+clocks after lane 0. Every step of a lane takes one entry through this
+pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - step counter and pair table
+   * - 1
+     - vector and bank addresses
+   * - 2
+     - bank read address, or the readout's when no step holds the port
+   * - 3
+     - operands from the vector copies, bank output
+   * - 4
+     - old entry ``R``, cleared for a fresh slot, operands in the multipliers
+   * - 5
+     - products and ``R >>> f``
+   * - 6
+     - product sums and the low 24 bits of ``R - (R >>> f)``
+   * - 7
+     - its high 24 bits and the low 24 bits of the product add
+   * - 8
+     - high 24 bits of the product add, write into the bank
+
+The bank output goes straight into the stage 4 register, and a fresh slot
+clears that register through its synchronous reset, so the EBR output path
+has no logic. An entry is read in stage 2 and written six clocks later, and
+it is not read again for a hop, so nothing is forwarded. In the first hop
+of a window the read address has the parity of the window that has just
+ended and the write address that of the new window. The shift ``f`` travels
+with the step, because the next hop's start loads a new value while the
+last steps of a hop are still in the pipeline.
+
+A slot is fresh in the first hop of a window when ``slot_new`` marks it or
+when ``ready_mask`` of that hop holds an antenna that the ending window's
+mask left out. The accumulator takes both a clock after ``hop_ready``,
+before the window mask moves on. The mask is cleared by a reset, so after
+a reset every used slot starts fresh.
+
+Counted in clocks after ``hop_ready``, the first write of a hop is at clock
+31 and the last write of the previous hop at clock 33. A readout of a
+finished window starts at clock 40 of the next window's first hop and reads
+the banks from clock 43 at the earliest. A readout that is still running
+when the window after that starts is stopped at clock 22, before the first
+write into its half.
 
 Covariance readout to the eigen domain
 --------------------------------------
