@@ -57,6 +57,7 @@
 `define PROBE_FE_LOCKED dut.frontend.locked_state
 `define PROBE_FE_STOPPING dut.frontend.stopping
 `define PROBE_COV dut.covariance
+`define PROBE_COV_FRESH dut.covariance.hop_fresh
 `define PROBE_FIFO dut.eigen.readout_fifo
 `define PROBE_CROSSING dut.eigen
 `define PROBE_SOLVER dut.solver

@@ -1922,6 +1922,27 @@ def check_fresh_rule(check, ctx):
         check.note(f"{fresh} fresh slot starts in {windows} model windows, as the fresh rule gives")
 
 
+def check_rtl_fresh(check, ctx):
+    """Fresh slots that the RTL's covariance accumulator took in each window against the model's, for used slots."""
+    judged = 0
+    for name, t in ctx.logs.labels:
+        if not name.startswith("fresh_"):
+            continue
+        _, number, bits = name.split("_")
+        segment = next((s for s in ctx.segments if s.start <= t < s.end), None)
+        model = getattr(segment, "model", None)
+        if model is None or int(number) >= len(model.windows):
+            continue
+        window = model.windows[int(number)]
+        used = sum(1 << s for s in range(8) if window.slots.used[s])
+        want = sum(1 << s for s in range(8) if window.fresh[s])
+        check.require(int(bits, 16) & used == want, f"segment {segment.index} window {number}: the RTL takes slots "
+                                                    f"{int(bits, 16) & used:#04x} as fresh, the model {want:#04x}")
+        judged += 1
+    if check.require(judged, "no fresh slots logged by the RTL for a model window"):
+        check.note(f"the RTL's fresh slots judged against the model's in {judged} windows")
+
+
 def check_expected_fresh(check, ctx):
     """Fresh flags of named slots in named windows of the last alignment."""
     model = getattr(ctx.segments[-1], "model", None) if ctx.segments else None
@@ -2204,7 +2225,7 @@ CHECKS.update(FORGETTING_CHECKS)
 for name in ("card_loss", "dead_window", "slot_reassign"):
     CHECKS[name].append(check_expected_fresh)
 for checks in CHECKS.values():
-    checks.append(check_fresh_rule)
+    checks += [check_fresh_rule, check_rtl_fresh]
 
 
 class Context:

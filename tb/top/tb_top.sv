@@ -243,6 +243,22 @@ module tb_top;
     end
   end
 
+`ifndef NETLIST
+  // The accumulator's fresh slots of a window are settled a few clocks after
+  // its first hop_ready and held for the hop. They go out as a label,
+  // fresh_WINDOW_BITS, so that the log format stays as it is.
+  always @(posedge `PROBE_CLK) begin
+    if (!`PROBE_RST_CORE && `PROBE_HOP_READY) begin
+      @(posedge `PROBE_CLK);
+      if (`PROBE_WIN_FIRST) begin
+        repeat (8) @(posedge `PROBE_CLK);
+        if (!`PROBE_RST_CORE)
+          $fwrite(events_fd, "label fresh_%0d_%02h %0.4f\n", `PROBE_WIN_NUMBER, `PROBE_COV_FRESH, $realtime);
+      end
+    end
+  end
+`endif
+
   // No reader may take a vector from a corner-turn half once the analysis
   // banks have started to rewrite it with a later hop.
   logic [31:0] half_hop[2];
