@@ -57,7 +57,8 @@ Five top-level tests cover exponential forgetting, all in CI:
 `forgetting_reassign` (DR-5), `forgetting_slot_keep` (DR-19),
 `forgetting_card_loss`, `forgetting_shift` and `forgetting_resets`. Every
 top-level test also recomputes each window's fresh slots from the model's
-slot tables and masks. Seven earlier tests changed meaning with the block
+slot tables and masks, and compares the fresh slots that the RTL's
+accumulator takes with the model's. Seven earlier tests changed meaning with the block
 window gone. `slot_reassign`, `card_loss` and `dead_window` now check where
 a slot starts fresh (a new band, a returning card, antennas enabled again),
 and the history kept across a card loss or an empty window is what their
