@@ -22,6 +22,7 @@
 `define PROBE_WIN_FIRST dut.win_first
 `define PROBE_WIN_NUMBER dut.win_number
 `define PROBE_WIN_ITERATIONS dut.win_iterations
+`define PROBE_WIN_FORGET dut.win_forget
 
 // eigen reset as the crossing carries it out
 `define PROBE_EIGEN_RESET_NOW dut.eigen.reset_now

@@ -514,9 +514,17 @@ def model_events(segment, logs, check):
                 events.append((starts[window + 2], MODEL_REGISTERS[address], value))
             continue
 
-        if hop - starts[window] < 1 or following - hop < 4:
+        # window registers are sampled in the boundary clock itself
+        if following - hop < 4:
+            if boundary_lead(logged[window + 1], t) >= CONFIG_DELAY:
+                events.append((following, MODEL_REGISTERS[address], value))
+            elif window + 2 in starts:
+                events.append((starts[window + 2], MODEL_REGISTERS[address], value))
+            continue
+
+        if hop - starts[window] < 1:
             check.fail(f"segment {segment.index}: write of {address:#06x} at hop {hop} is too close to the window "
-                       f"boundary at hop {following} for the order to be defined")
+                       f"boundary at hop {starts[window]} for the order to be defined")
         events.append((following, MODEL_REGISTERS[address], value))
     for hop, t in logs.eigen_resets:
         if segment.start <= t < segment.end:
@@ -1922,22 +1930,37 @@ def check_fresh_rule(check, ctx):
         check.note(f"{fresh} fresh slot starts in {windows} model windows, as the fresh rule gives")
 
 
+def window_labels(ctx, kind):
+    """Window values the testbench logs as labels KIND_WINDOW_VALUE, with the model window and alignment of each."""
+    for name, t in ctx.logs.labels:
+        if not name.startswith(kind + "_"):
+            continue
+        _, number, value = name.split("_")
+        segment = next((s for s in ctx.segments if s.start <= t < s.end), None)
+        model = getattr(segment, "model", None)
+        if model is not None and int(number) < len(model.windows):
+            yield segment, model.windows[int(number)], value
+
+
+def check_rtl_shift(check, ctx):
+    """The forgetting shift the RTL's window control gives each window against the model's."""
+    judged = 0
+    for segment, window, value in window_labels(ctx, "forget"):
+        check.require(int(value) == window.forget_shift, f"segment {segment.index} window {window.number}: "
+                                                         f"shift {value} in the RTL, {window.forget_shift} in the model")
+        judged += 1
+    if check.require(judged, "no window shift logged by the RTL for a model window"):
+        check.note(f"the RTL's forgetting shift judged against the model's in {judged} windows")
+
+
 def check_rtl_fresh(check, ctx):
     """Fresh slots that the RTL's covariance accumulator took in each window against the model's, for used slots."""
     judged = 0
-    for name, t in ctx.logs.labels:
-        if not name.startswith("fresh_"):
-            continue
-        _, number, bits = name.split("_")
-        segment = next((s for s in ctx.segments if s.start <= t < s.end), None)
-        model = getattr(segment, "model", None)
-        if model is None or int(number) >= len(model.windows):
-            continue
-        window = model.windows[int(number)]
+    for segment, window, bits in window_labels(ctx, "fresh"):
         used = sum(1 << s for s in range(8) if window.slots.used[s])
         want = sum(1 << s for s in range(8) if window.fresh[s])
-        check.require(int(bits, 16) & used == want, f"segment {segment.index} window {number}: the RTL takes slots "
-                                                    f"{int(bits, 16) & used:#04x} as fresh, the model {want:#04x}")
+        check.require(int(bits, 16) & used == want, f"segment {segment.index} window {window.number}: the RTL takes "
+                                                    f"slots {int(bits, 16) & used:#04x} as fresh, the model {want:#04x}")
         judged += 1
     if check.require(judged, "no fresh slots logged by the RTL for a model window"):
         check.note(f"the RTL's fresh slots judged against the model's in {judged} windows")
@@ -1964,6 +1987,34 @@ def check_forget_shifts(check, ctx):
         model = getattr(segment, "model", None)
         if model is not None:
             check.note(f"alignment {segment.index}: shifts by window " + " ".join(str(w.forget_shift) for w in model.windows))
+
+
+def check_forget_edges(check, ctx):
+    """FORGET_SHIFT writes requested a planned number of clocks before a boundary: four or more set the window that
+    starts there, fewer the one after, in the window shifts that the RTL logs."""
+    logs = ctx.logs
+    segment = ctx.segments[-1] if ctx.segments else None
+    if not check.require(segment is not None, "no alignment"):
+        return
+    logged = {number: t for number, _, _, t in logs.windows if t >= segment.start}
+    shifts = {int(name.split("_")[1]): int(name.split("_")[2]) for name, t in logs.labels
+              if name.startswith("forget_") and t >= segment.start}
+    for edge in ctx.case["forget_edges"]:
+        value, boundary = int(edge["value"], 16), edge["boundary"]
+        commits = [t for a, v, rejected, _, _, t in logs.regwrites
+                   if a == 0xC and v == value and not rejected and t >= segment.start]
+        if not check.require(commits and boundary in logged, f"FORGET_SHIFT {value} or the boundary of window "
+                                                             f"{boundary} not logged"):
+            continue
+        lead = boundary_lead(logged[boundary], commits[0])
+        check.require(lead == edge["lead"], f"FORGET_SHIFT {value} requested {lead} clocks before the boundary of "
+                                            f"window {boundary}, {edge['lead']} planned")
+        reaches = boundary if lead >= CONFIG_DELAY else boundary + 1
+        got = [n for n in range(boundary - 1, boundary + 2) if shifts.get(n) == value]
+        check.require(got and got[0] == reaches, f"FORGET_SHIFT {value} written {lead} clocks before boundary "
+                                                 f"{boundary} is in force in RTL windows {got}, from {reaches} expected")
+        check.note(f"FORGET_SHIFT {value} requested {lead} clocks before the boundary of window {boundary}, "
+                   f"in force from window {got[0] if got else None}")
 
 
 def tone_power(values, first, band):
@@ -2218,14 +2269,14 @@ FORGETTING_CHECKS = {
     "forgetting_reassign": [check_reassign_fresh, check_status_reads, check_expected_reads],
     "forgetting_slot_keep": [check_slot_keeping, check_status_reads],
     "forgetting_card_loss": [check_card_return, check_expected_reads],
-    "forgetting_shift": [check_forget_shifts, check_meetings, check_expected_reads],
+    "forgetting_shift": [check_forget_shifts, check_forget_edges, check_meetings, check_expected_reads],
     "forgetting_resets": [check_forget_shifts, check_resets],
 }
 CHECKS.update(FORGETTING_CHECKS)
 for name in ("card_loss", "dead_window", "slot_reassign"):
     CHECKS[name].append(check_expected_fresh)
 for checks in CHECKS.values():
-    checks += [check_fresh_rule, check_rtl_fresh]
+    checks += [check_fresh_rule, check_rtl_fresh, check_rtl_shift]
 
 
 class Context:

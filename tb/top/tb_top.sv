@@ -244,13 +244,15 @@ module tb_top;
   end
 
 `ifndef NETLIST
-  // The accumulator's fresh slots of a window are settled a few clocks after
-  // its first hop_ready and held for the hop. They go out as a label,
-  // fresh_WINDOW_BITS, so that the log format stays as it is.
+  // The window's forgetting shift comes with its first hop_ready, and the
+  // accumulator's fresh slots are settled a few clocks later and held for the
+  // hop. Both go out as labels, forget_WINDOW_SHIFT and fresh_WINDOW_BITS, so
+  // that the log format stays as it is.
   always @(posedge `PROBE_CLK) begin
     if (!`PROBE_RST_CORE && `PROBE_HOP_READY) begin
       @(posedge `PROBE_CLK);
       if (`PROBE_WIN_FIRST) begin
+        $fwrite(events_fd, "label forget_%0d_%0d %0.4f\n", `PROBE_WIN_NUMBER, `PROBE_WIN_FORGET, $realtime);
         repeat (8) @(posedge `PROBE_CLK);
         if (!`PROBE_RST_CORE)
           $fwrite(events_fd, "label fresh_%0d_%02h %0.4f\n", `PROBE_WIN_NUMBER, `PROBE_COV_FRESH, $realtime);
