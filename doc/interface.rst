@@ -760,10 +760,12 @@ Configuration and the datapath
        ITERATIONS, under the same four-clock rule. Every hop of the window
        uses the shift in force at its start, and a new shift makes no slot
        fresh.
-     - top_forgetting_shift, in part: 1, 11 and 9 written at positions 1,
-       30 and ``W - 4`` each set the next window, so windows 0 to 5 use 9,
-       9, 9, 1, 11 and 9, bit exact with the model. A write after
-       ``W - 4`` and the four-clock limit are not tested
+     - top_forgetting_shift: 1, 11 and 9 written at positions 1, 30 and
+       ``W - 4`` each set the next window, so windows 0 to 5 use 9, 9, 9,
+       1, 11 and 9. 6 requested four clocks before the boundary of window 7
+       is in force from window 7, and 8 requested three clocks before that
+       of window 8 from window 9. The shift that the RTL gives each window
+       matches the model, and the outputs are bit exact
    * - FORGET_SHIFT write of 0 or 12 to 15, or with bits set above bit 3
      - Rejected. The register keeps its value, IRQ_STATUS bit 5 is set,
        CNT_REJECTED counts once and the shift in force does not change.
