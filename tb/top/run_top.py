@@ -1523,6 +1523,19 @@ def check_energy_bursts(check, ctx):
         check.note(f"NOISE_FLOOR changes between {max(old):.0f} and {min(new):.0f} clocks after the decision starts")
 
 
+def requested_lead(check, logs, start, logged, address, value, boundary, planned):
+    """Clocks from the request of an accepted write to a window boundary, checked against the planned figure."""
+    commits = [t for a, v, rejected, _, _, t in logs.regwrites
+               if a == address and v == value and not rejected and t >= start]
+    if not check.require(commits and boundary in logged, f"write {value:#010x} to {address:#06x} or the "
+                                                         f"boundary of window {boundary} not logged"):
+        return None
+    lead = boundary_lead(logged[boundary], commits[0])
+    check.require(lead == planned, f"write {value:#010x} to {address:#06x} requested {lead} clocks before "
+                                   f"the boundary of window {boundary}, {planned} planned")
+    return lead
+
+
 def check_decision_edge(check, ctx):
     """Threshold writes requested a planned number of clocks before a window boundary, on either side of the last
     request clock that reaches the decision for that window. Each write's band must first be a candidate in the
@@ -1540,14 +1553,9 @@ def check_decision_edge(check, ctx):
     for k, edge in enumerate(ctx.case["decision_edge"]):
         address, value, band = int(edge["address"], 16), int(edge["value"], 16), edge["band"]
         boundary = edge["boundary"]
-        commits = [t for a, v, rejected, _, _, t in logs.regwrites
-                   if a == address and v == value and not rejected and t >= segment.start]
-        if not check.require(commits and boundary in logged, f"write {value:#010x} to {address:#06x} or the "
-                                                             f"boundary of window {boundary} not logged"):
+        lead = requested_lead(check, logs, segment.start, logged, address, value, boundary, edge["lead"])
+        if lead is None:
             continue
-        lead = boundary_lead(logged[boundary], commits[0])
-        check.require(lead == edge["lead"], f"write {value:#010x} to {address:#06x} requested {lead} clocks before "
-                                            f"the boundary of window {boundary}, {edge['lead']} planned")
         reaches = boundary if lead >= DECISION_LEAD + CONFIG_DELAY else boundary + 1
         reaches += planted and k == 0
         windows = range(boundary - 1, reaches + 1)
@@ -2001,14 +2009,9 @@ def check_forget_edges(check, ctx):
               if name.startswith("forget_") and t >= segment.start}
     for edge in ctx.case["forget_edges"]:
         value, boundary = int(edge["value"], 16), edge["boundary"]
-        commits = [t for a, v, rejected, _, _, t in logs.regwrites
-                   if a == 0xC and v == value and not rejected and t >= segment.start]
-        if not check.require(commits and boundary in logged, f"FORGET_SHIFT {value} or the boundary of window "
-                                                             f"{boundary} not logged"):
+        lead = requested_lead(check, logs, segment.start, logged, 0xC, value, boundary, edge["lead"])
+        if lead is None:
             continue
-        lead = boundary_lead(logged[boundary], commits[0])
-        check.require(lead == edge["lead"], f"FORGET_SHIFT {value} requested {lead} clocks before the boundary of "
-                                            f"window {boundary}, {edge['lead']} planned")
         reaches = boundary if lead >= CONFIG_DELAY else boundary + 1
         got = [n for n in range(boundary - 1, boundary + 2) if shifts.get(n) == value]
         check.require(got and got[0] == reaches, f"FORGET_SHIFT {value} written {lead} clocks before boundary "
