@@ -3,7 +3,7 @@
 // half). Every step forms x_i conj(x_j) on four multipliers and turns the old
 // entry R into R - (R >>> f) + x_i conj(x_j), reading the bank in stage 2 and
 // writing it back in stage 8. The first hop of a window reads the half of the
-// window that has just ended, or nothing for a fresh slot, and the same entry
+// window that has just ended, a fresh slot starts from zero, and the same entry
 // comes back only a hop later, so the pipeline needs no forwarding.
 module cov_lane
   import nuller_pkg::*;
