@@ -7,8 +7,10 @@ module cov_accumulator_tb;
   localparam int VECTOR_BITS_ALL = 2 * BAND_BITS * ANTENNAS;
   localparam int FIRST_HOP_CYCLE = 40;
   localparam int DEADLINE = 176;
-  localparam int MAX_HOPS = 1024;
+  localparam int MAX_HOPS = 2048;
   localparam int MAX_WORDS = 16384;
+  localparam int MAX_PRESETS = 8 * ENTRIES;
+  localparam int PRESET_LEAD = 8;
   localparam int TIMEOUT_HOPS = 4;
 
   logic clk = 1'b0;
@@ -21,6 +23,7 @@ module cov_accumulator_tb;
   logic                        win_first = 1'b0, win_last = 1'b0;
   logic [15:0]                 win_number = '0;
   logic [3:0]                  win_iterations = '0;
+  logic [3:0]                  win_forget = '0;
   logic [11:0]                 win_hops = '0;
   logic [SLOTS-1:0]            slot_used = '0, slot_new = '0;
   logic [5*SLOTS-1:0]          slot_band = '0;
@@ -41,6 +44,8 @@ module cov_accumulator_tb;
   logic         hop_first_in [MAX_HOPS], hop_last_in [MAX_HOPS];
   logic [15:0]  hop_number_in [MAX_HOPS];
   logic [3:0]   hop_iterations_in [MAX_HOPS];
+  logic [3:0]   hop_forget_in [MAX_HOPS];
+  int           hop_start [MAX_HOPS + 1];
   logic [11:0]  hop_length_in [MAX_HOPS];
   logic [7:0]   hop_used_in [MAX_HOPS], hop_new_in [MAX_HOPS];
   logic [39:0]  hop_band_in [MAX_HOPS];
@@ -50,6 +55,11 @@ module cov_accumulator_tb;
   logic [VECTOR_BITS_ALL-1:0] vectors [MAX_HOPS * BANDS];
   logic [1:0]   expected_tag [MAX_WORDS];
   logic [107:0] expected_word [MAX_WORDS];
+  int           preset_count;
+  int           preset_hop [MAX_PRESETS];
+  int           preset_lane [MAX_PRESETS];
+  int           preset_address [MAX_PRESETS];
+  logic [2*ACC_BITS-1:0] preset_value [MAX_PRESETS];
 
   int failures = 0;
 
@@ -62,7 +72,8 @@ module cov_accumulator_tb;
 
   task automatic load_files();
     int fd, n;
-    logic [63:0] f [13];
+    logic [63:0] f [15];
+    logic [63:0] re, im;
     logic [VECTOR_BITS_ALL-1:0] vector;
     logic [3:0] tag;
     logic [107:0] word;
@@ -75,9 +86,9 @@ module cov_accumulator_tb;
     n = $fscanf(fd, "%h\n", hop_count);
     if (n != 1 || hop_count < 1 || hop_count > MAX_HOPS) $fatal(1, "bad hop count");
     for (int h = 0; h < hop_count; h++) begin
-      n = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h\n", f[0], f[1], f[2], f[3],
-                  f[4], f[5], f[6], f[7], f[8], f[9], f[10], f[11], f[12]);
-      if (n != 13 || f[0] != 64'(h)) $fatal(1, "hops.hex short or malformed at hop %0d", h);
+      n = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", f[0], f[1], f[2], f[3],
+                  f[4], f[5], f[6], f[7], f[8], f[9], f[10], f[11], f[12], f[13], f[14]);
+      if (n != 15 || f[0] != 64'(h)) $fatal(1, "hops.hex short or malformed at hop %0d", h);
       hop_mask_in[h] = f[1][15:0];
       hop_first_in[h] = f[2][0];
       hop_last_in[h] = f[3][0];
@@ -90,6 +101,24 @@ module cov_accumulator_tb;
       hop_error[h] = f[10][0];
       hop_iterations_in[h] = f[11][3:0];
       hop_length_in[h] = f[12][11:0];
+      hop_forget_in[h] = f[13][3:0];
+      // a gap before the hop leaves room for a preset of the store
+      hop_start[h] = (h == 0 ? FIRST_HOP_CYCLE : hop_start[h - 1] + CLOCKS_PER_HOP) + int'(f[14]);
+    end
+    $fclose(fd);
+    hop_start[hop_count] = hop_start[hop_count - 1] + CLOCKS_PER_HOP;
+
+    fd = $fopen({dir, "/preset.hex"}, "r");
+    if (fd == 0) $fatal(1, "cannot open %s/preset.hex", dir);
+    n = $fscanf(fd, "%h\n", preset_count);
+    if (n != 1 || preset_count < 0 || preset_count > MAX_PRESETS) $fatal(1, "bad preset count");
+    for (int i = 0; i < preset_count; i++) begin
+      n = $fscanf(fd, "%h %h %h %h %h\n", f[0], f[1], f[2], re, im);
+      if (n != 5) $fatal(1, "preset.hex short at word %0d", i);
+      preset_hop[i] = int'(f[0]);
+      preset_lane[i] = int'(f[1]);
+      preset_address[i] = int'(f[2]);
+      preset_value[i] = {re[ACC_BITS-1:0], im[ACC_BITS-1:0]};
     end
     $fclose(fd);
 
@@ -130,7 +159,7 @@ module cov_accumulator_tb;
   int reads_this_hop = 0;
 
   function automatic int start_of(input int h);
-    return FIRST_HOP_CYCLE + h * CLOCKS_PER_HOP;
+    return hop_start[h];
   endfunction
 
   int next_hop;
@@ -153,6 +182,7 @@ module cov_accumulator_tb;
         win_last <= hop_last_in[next_hop];
         win_number <= hop_number_in[next_hop];
         win_iterations <= hop_iterations_in[next_hop];
+        win_forget <= hop_forget_in[next_hop];
         win_hops <= hop_length_in[next_hop];
         slot_used <= hop_used_in[next_hop];
         slot_new <= hop_new_in[next_hop];
@@ -175,6 +205,30 @@ module cov_accumulator_tb;
     if (rd_en)
       read_pipe <= turn[rd_half][rd_band];
     rd_vec <= read_pipe;
+  end
+
+  // store preset, between the last write of one window and the first touch of the next
+  task automatic preset_word(input int lane, input int address, input logic [2*ACC_BITS-1:0] value);
+    case (lane)
+      0: dut.g_lane[0].lane.bank[address] = value;
+      1: dut.g_lane[1].lane.bank[address] = value;
+      2: dut.g_lane[2].lane.bank[address] = value;
+      3: dut.g_lane[3].lane.bank[address] = value;
+      4: dut.g_lane[4].lane.bank[address] = value;
+      5: dut.g_lane[5].lane.bank[address] = value;
+      default: $fatal(1, "preset of lane %0d", lane);
+    endcase
+  endtask
+
+  int presets_written = 0;
+
+  always @(negedge clk) begin
+    while (loaded && presets_written < preset_count
+           && cycle == start_of(preset_hop[presets_written]) - PRESET_LEAD) begin
+      preset_word(preset_lane[presets_written], preset_address[presets_written],
+                  preset_value[presets_written]);
+      presets_written++;
+    end
   end
 
   // DR-10: every read within the deadline of its hop_ready, from its half
@@ -213,6 +267,7 @@ module cov_accumulator_tb;
   int  expected_index = 0;
   int  compared = 0;
   int  window_tag = 0;
+  int  window_number = -1;
   int  starts_seen = 0, dones_seen = 0;
   int  start_cycle = 0;
   int  longest_readout = 0;
@@ -247,12 +302,16 @@ module cov_accumulator_tb;
         else if (expected_word[expected_index] != ro_data)
           fail($sformatf("header %h, expected %h", ro_data, expected_word[expected_index]));
         window_tag = int'(expected_tag[expected_index]);
+        window_number = int'(ro_data[87:72]);
         in_window = 1'b1;
       end else if (expected_index >= word_count || expected_word[expected_index][107]) begin
         fail($sformatf("entry %h where none was expected", ro_data));
       end else if (expected_word[expected_index] != ro_data) begin
-        fail($sformatf("word %0d: %h, expected %h", expected_index, ro_data,
-                       expected_word[expected_index]));
+        fail($sformatf("window %0d slot %0d entry %0d (word %0d): re %h im %h, expected slot %0d entry %0d re %h im %h",
+                       window_number, ro_data[106:104], ro_data[103:96], expected_index,
+                       ro_data[95:48], ro_data[47:0], expected_word[expected_index][106:104],
+                       expected_word[expected_index][103:96], expected_word[expected_index][95:48],
+                       expected_word[expected_index][47:0]));
       end
       expected_index++;
       compared++;
@@ -308,6 +367,8 @@ module cov_accumulator_tb;
       fail($sformatf("%0d readouts done, expected %0d", dones_seen, done_count));
     if (ro_valid)
       fail("words left in the queue");
+    if (presets_written != preset_count)
+      fail($sformatf("%0d of %0d preset words written", presets_written, preset_count));
 
     if (failures == 0)
       $display("PASS: %0d readout words compared, %0d readouts, %0d complete, longest %0d clocks",
