@@ -170,6 +170,10 @@ module cov_accumulator_tb;
     hop_ready <= 1'b0;
     eig_reset <= 1'b0;
 
+    // win_forget is only valid with hop_ready, so it carries another shift in between
+    if (hop_ready)
+      win_forget <= 4'($urandom_range(15, 0));
+
     if (loaded) begin
       // hop h is written into its half just before its hop_ready
       if (next_hop >= 0 && next_hop < hop_count && cycle == start_of(next_hop) - 1) begin
