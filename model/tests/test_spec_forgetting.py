@@ -614,3 +614,33 @@ def test_direction_change_is_nulled_from_window_k_plus_4():
     assert figures[1] < 25 <= figures[2]
     for figure, predicted in zip(figures, (11, 21, 30)):
         assert abs(figure - predicted) < 2, figures
+
+
+@pytest.mark.slow
+def test_direction_change_through_the_datapath_is_nulled_from_window_k_plus_4():
+    import perf
+
+    change, window = 6, params.WINDOW_DEFAULT
+    new = correlated_direction()
+    description = dict(name="direction_change", seed=5, hops=(change + 5) * window, interferers=[
+        dict(band=5, level_db=30.0, direction=dict(off=0.0), stop_hop=change * window),
+        dict(band=5, level_db=30.0, direction=dict(off=math.degrees(math.asin(new.u))),
+             start_hop=change * window)])
+    run = perf.Run(description)
+    assert run.exact
+    assert run.result.counters["late_solve"] == 0
+
+    # the band stays flagged in one slot and never restarts after its first window
+    windows = run.result.windows
+    held = [w.number for w in windows if w.slots.holder(5) is not None]
+    slot = windows[held[0]].slots.holder(5)
+    assert held == list(range(held[0], len(windows))) and held[0] < change
+    assert all(w.slots.holder(5) == slot and w.fresh[slot] == (w.number == held[0]) for w in windows[held[0]:])
+    assert all(w.forget_shift == 9 for w in windows)
+
+    # windows k + 2 to k + 4 apply the vectors of windows k to k + 2
+    figures = [run.suppression("interferer1", change + n) for n in (2, 3, 4)]
+    assert [windows[change + n].applied.window for n in (2, 3, 4)] == [change, change + 1, change + 2]
+    assert figures[0] < figures[1] < 25 <= figures[2]
+    for figure, predicted in zip(figures, (11, 21, 30)):
+        assert abs(figure - predicted) < 2, figures
