@@ -237,8 +237,7 @@ def test_full_scale_settles_inside_48_bits_at_shift_11():
 def test_full_scale_overflows_at_shift_12():
     values = full_scale_trajectory(12, 200000)
     assert values[-1] == 2**47 and values[-2] <= ACC_MAX
-    # the wrap comes after about 25 time constants
-    assert 24 < len(values) / 4096 < 25
+    assert len(values) == 101722
 
     # the model raises on exactly the hop that reaches 2**47
     before = values[-17]

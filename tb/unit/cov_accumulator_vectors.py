@@ -89,9 +89,10 @@ class Plan:
         self.windows = [
             # eight adjacent used slots, all fresh after reset
             dict(band=base, used=[1] * 8, forget=9, fresh=range(8)),
-            # two slots reassigned, one goes unused, antenna 11 drops for 20 hops
+            # two slots reassigned, one goes unused, antenna 11 drops for 20 hops;
+            # shift from 9 to 1
             dict(band=[10, 11, 12, 20, 3, 15, 16, 17], used=[1, 1, 1, 1, 1, 0, 1, 1],
-                 drop={11: range(20, 40)}, ready=READY_RANDOM, forget=9, fresh=[3, 4]),
+                 drop={11: range(20, 40)}, ready=READY_RANDOM, forget=1, fresh=[3, 4]),
             # antenna 11 back at the boundary hop, so slot 6 is fresh although it
             # keeps band 16; card B drops at hop 50 and is still out at the next
             # boundary
