@@ -102,24 +102,20 @@ class Plan:
             # used with the band it held unused; shift from 9 to 11
             dict(band=edge, used=[0, 1, 0, 1, 0, 1, 1, 0], forget=11,
                  drop={a: range(0, 10) for a in range(8, 16)}, fresh=[5]),
-            # card B back in the boundary mask; eigen reset in the middle of the
-            # readout of the previous window
-            dict(band=[5, 6, 7, 8, 9, 1, 2, 30], used=[1] * 8, eig_reset=[(6, 76)], forget=9,
-                 fresh=range(8)),
+            # card B back in the boundary mask
+            dict(band=[5, 6, 7, 8, 9, 1, 2, 30], used=[1] * 8, forget=9, fresh=range(8)),
             # readout of the previous window blocked for the whole window;
             # antenna 2 drops at the boundary hop, which makes nothing fresh
             dict(band=[5, 6, 7, 8, 9, 1, 2, 30], used=[1] * 8, ready=READY_NEVER,
                  full_scale="random", forget=9, drop={2: range(WINDOW)}, fresh=[]),
             # full readout of eight slots while eight slots accumulate
             dict(band=wide, used=[1] * 8, forget=11, fresh=range(8)),
-            # eigen reset with the first hop_ready, so the readout is lost;
-            # antenna 5 is out in the last hop alone
+            # eigen reset with the first hop_ready, so the readout is lost
             dict(band=wide, used=[1, 1, 1, 1, 1, 1, 1, 0], ready=READY_RANDOM,
-                 eig_reset=[(0, 0)], forget=11, drop={5: [WINDOW - 1]}, fresh=[]),
-            # antenna 5 back, so every slot is fresh; window too short for five
-            # iterations, so no readout; eigen reset in the clock before the
-            # next window, which keeps the next readout
-            dict(band=wide, used=[1] * 8, iterations=5, forget=11, fresh=range(8),
+                 eig_reset=[(0, 0)], forget=11, fresh=[]),
+            # window too short for five iterations, so no readout; eigen reset in
+            # the clock before the next window, which keeps the next readout
+            dict(band=wide, used=[1] * 8, iterations=5, forget=11, fresh=[7],
                  eig_reset=[(WINDOW - 1, CLOCKS_PER_HOP - 1)]),
             # slot 7 reassigned; every slot preset near the bound at the end
             dict(band=[4, 22, 23, 24, 25, 26, 27, 29], used=[0, 1, 1, 1, 1, 1, 1, 1],
@@ -133,6 +129,13 @@ class Plan:
             # and back to 11
             dict(band=[4, 22, 23, 24, 25, 26, 27, 29], used=[1] * 8,
                  full_scale="bound", forget=11, fresh=[]),
+            # antenna 5 is out in the last hop alone
+            dict(band=[4, 22, 23, 14, 25, 26, 27, 29], used=[1, 1, 1, 1, 0, 1, 1, 1],
+                 forget=9, drop={5: [WINDOW - 1]}, fresh=[3]),
+            # antenna 5 back, so every used slot is fresh; eigen reset in the
+            # middle of the readout of the previous window
+            dict(band=[4, 22, 23, 14, 25, 26, 27, 29], used=[1, 1, 1, 1, 0, 1, 1, 1],
+                 forget=9, eig_reset=[(6, 76)], fresh=[0, 1, 2, 3, 5, 6, 7]),
             # no slot in use, so the readout is a header alone
             dict(band=[0] * 8, used=[0] * 8, forget=9, fresh=[]),
         ]
