@@ -34,8 +34,8 @@ def table(*bands, slots=8):
     return band, used
 
 
-def full_scale_hop(value=-LIMIT):
-    return np.full((16, 32, 2), value, dtype=np.int64)
+def full_scale_hop():
+    return np.full((16, 32, 2), -LIMIT, dtype=np.int64)
 
 
 def random_hop(rng, limit=LIMIT):
@@ -64,8 +64,6 @@ class Reference:
 
     def __init__(self):
         self.R = np.zeros((8, 136, 2), dtype=object)
-        self.band = [None] * 8
-        self.mask = 0
         self.window_band = [None] * 8
         self.window_mask = 0
         self.fresh = [False] * 8
@@ -83,11 +81,6 @@ class Reference:
             if used[s]:
                 self.R[s] = reference_step(self.R[s], X[:, band[s]], shift, first and self.fresh[s])
         return self.R
-
-    def preset(self, R, band, used, mask):
-        self.R = np.array(R, dtype=object)
-        self.window_band = [band[s] if used[s] else None for s in range(8)]
-        self.window_mask = covariance.mask_bits(mask)
 
 
 def run_window(acc, hops, band, used, masks=ALL, shift=params.FORGET_SHIFT_DEFAULT, reference=None):
