@@ -43,8 +43,8 @@ Units and files
      - core
    * - 32-point transform and the banks' parts
      - ``fft32`` and ``fb_wait`` (``rtl/fft32.sv``), ``fb_mac``, ``fb_mult``,
-       ``fb_coef``, ``fb_butterfly``, ``fb_reorder``, ``fb_ram`` and ``fb_delay``
-       (``rtl/fb_*.sv``)
+       ``fb_coef``, ``fb_butterfly``, ``fb_reorder``, ``fb_ram``, ``fb_tap_ram``
+       and ``fb_delay`` (``rtl/fb_*.sv``)
      - core
    * - Antenna-to-band corner turn
      - ``corner_turn_in`` (``rtl/corner_turn_in.sv``)
@@ -78,6 +78,9 @@ Units and files
      - ``spi_port``, ``regfile``, ``capture`` (``rtl/spi_port.sv``,
        ``rtl/regfile.sv``, ``rtl/capture.sv``)
      - spi, core
+   * - Block RAMs instantiated by hand (tap RAMs and band energies)
+     - ``ebr`` (``rtl/ebr.sv``)
+     - core
    * - Top level
      - ``nuller_top`` (``rtl/nuller_top.sv``)
      -

@@ -160,7 +160,7 @@ module analysis_bank
   // It waits PASS_WAIT clocks more, which keeps the first lane write 124 clocks after index
   // 15, and still ends before the hop after next writes the same half. The first transform
   // output of a hop comes 114 clocks after last_hop is taken, so out_hop can take it there.
-  localparam int PASS_WAIT = 70;
+  localparam int PASS_WAIT = 69;
 
   logic        pass_ready, pass_start;
   logic        passing, pass_read;

@@ -50,47 +50,12 @@ module energy_ram (
     assign acc_out[18*k +: 18] = a_out;
     assign run_out[18*k +: 18] = b_out;
 
-    DP16KD #(
-      .DATA_WIDTH_A(18),
-      .DATA_WIDTH_B(18),
-      .REGMODE_A("OUTREG"),
-      .REGMODE_B("OUTREG"),
-      .RESETMODE("SYNC"),
-      .ASYNC_RESET_RELEASE("SYNC"),
-      .CSDECODE_A("0b000"),
-      .CSDECODE_B("0b000"),
-      .WRITEMODE_A("NORMAL"),
-      .WRITEMODE_B("NORMAL"),
-      .GSR("DISABLED")
-    ) block (
-      .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(acc_we), .RSTA(acc_reset),
-      .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
-      .ADA13(acc_word[13]), .ADA12(acc_word[12]), .ADA11(acc_word[11]), .ADA10(acc_word[10]),
-      .ADA9(acc_word[9]), .ADA8(acc_word[8]), .ADA7(acc_word[7]), .ADA6(acc_word[6]),
-      .ADA5(acc_word[5]), .ADA4(acc_word[4]), .ADA3(acc_word[3]), .ADA2(acc_word[2]),
-      .ADA1(acc_word[1]), .ADA0(acc_word[0]),
-      .DIA17(a_in[17]), .DIA16(a_in[16]), .DIA15(a_in[15]), .DIA14(a_in[14]), .DIA13(a_in[13]),
-      .DIA12(a_in[12]), .DIA11(a_in[11]), .DIA10(a_in[10]), .DIA9(a_in[9]), .DIA8(a_in[8]),
-      .DIA7(a_in[7]), .DIA6(a_in[6]), .DIA5(a_in[5]), .DIA4(a_in[4]), .DIA3(a_in[3]),
-      .DIA2(a_in[2]), .DIA1(a_in[1]), .DIA0(a_in[0]),
-      .DOA17(a_out[17]), .DOA16(a_out[16]), .DOA15(a_out[15]), .DOA14(a_out[14]), .DOA13(a_out[13]),
-      .DOA12(a_out[12]), .DOA11(a_out[11]), .DOA10(a_out[10]), .DOA9(a_out[9]), .DOA8(a_out[8]),
-      .DOA7(a_out[7]), .DOA6(a_out[6]), .DOA5(a_out[5]), .DOA4(a_out[4]), .DOA3(a_out[3]),
-      .DOA2(a_out[2]), .DOA1(a_out[1]), .DOA0(a_out[0]),
-      .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(run_we), .RSTB(run_reset),
-      .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
-      .ADB13(run_word[13]), .ADB12(run_word[12]), .ADB11(run_word[11]), .ADB10(run_word[10]),
-      .ADB9(run_word[9]), .ADB8(run_word[8]), .ADB7(run_word[7]), .ADB6(run_word[6]),
-      .ADB5(run_word[5]), .ADB4(run_word[4]), .ADB3(run_word[3]), .ADB2(run_word[2]),
-      .ADB1(run_word[1]), .ADB0(run_word[0]),
-      .DIB17(b_in[17]), .DIB16(b_in[16]), .DIB15(b_in[15]), .DIB14(b_in[14]), .DIB13(b_in[13]),
-      .DIB12(b_in[12]), .DIB11(b_in[11]), .DIB10(b_in[10]), .DIB9(b_in[9]), .DIB8(b_in[8]),
-      .DIB7(b_in[7]), .DIB6(b_in[6]), .DIB5(b_in[5]), .DIB4(b_in[4]), .DIB3(b_in[3]),
-      .DIB2(b_in[2]), .DIB1(b_in[1]), .DIB0(b_in[0]),
-      .DOB17(b_out[17]), .DOB16(b_out[16]), .DOB15(b_out[15]), .DOB14(b_out[14]), .DOB13(b_out[13]),
-      .DOB12(b_out[12]), .DOB11(b_out[11]), .DOB10(b_out[10]), .DOB9(b_out[9]), .DOB8(b_out[8]),
-      .DOB7(b_out[7]), .DOB6(b_out[6]), .DOB5(b_out[5]), .DOB4(b_out[4]), .DOB3(b_out[3]),
-      .DOB2(b_out[2]), .DOB1(b_out[1]), .DOB0(b_out[0])
+    ebr #(.DATA_WIDTH(18), .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG")) block (
+      .clk,
+      .enable_a(1'b1), .output_enable_a(1'b1), .write_a(acc_we), .reset_a(acc_reset),
+      .address_a(acc_word), .data_in_a(a_in), .data_out_a(a_out),
+      .enable_b(1'b1), .output_enable_b(1'b1), .write_b(run_we), .reset_b(run_reset),
+      .address_b(run_word), .data_in_b(b_in), .data_out_b(b_out)
     );
   end
 `else

@@ -5,7 +5,8 @@
 // antenna of each lane a slot (lane 2 idles in the last), and in step i of a slot every lane
 // of group g takes age 2i + (g xor odd_first), so one coefficient serves the whole group.
 // Lane k runs k clocks behind lane 0, which lets the three sums of a slot leave one a clock
-// straight from the adders.
+// straight from the adders. The tap RAMs read through the block's output register, so a word
+// reaches its multiplier two clocks after its address.
 module fb_mac
   import nuller_pkg::*;
 #(
@@ -107,43 +108,53 @@ module fb_mac
     .coef_a(group_coef[0]), .coef_b(group_coef[1])
   );
 
+  // An age that is not live gets a zero coefficient, because its tap RAM words are stale
+  // after a reset. The RAM's own output reset is left alone, since with the output register
+  // on it may also clear the block's read latch.
+  logic                 zero_held [2];
+  logic [COEF_BITS-1:0] coef_held [2];
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 2; g++) begin
+      zero_held[g] <= zero[g];
+      coef_held[g] <= zero_held[g] ? '0 : group_coef[g];
+    end
+  end
+
   // lanes 1 and 2 repeat lane 0 one and two clocks later
   logic [8:0]           address_delay [2][2];
   logic                 enable_delay [2][2];
-  logic                 zero_delay [2][2];
   logic [COEF_BITS-1:0] coef_delay [2][2];
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2; g++) begin
       address_delay[g][0] <= address[g];
       enable_delay[g][0]  <= enable[g];
-      zero_delay[g][0]    <= zero[g];
-      coef_delay[g][0]    <= group_coef[g];
+      coef_delay[g][0]    <= coef_held[g];
       address_delay[g][1] <= address_delay[g][0];
       enable_delay[g][1]  <= enable_delay[g][0];
-      zero_delay[g][1]    <= zero_delay[g][0];
       coef_delay[g][1]    <= coef_delay[g][0];
     end
   end
 
   // Step control. valid_pipe[d] and last_pipe[d] are a read and a step 3 read of lane 0
-  // d + 1 clocks ago. The product of lane k reaches its adder at d = k + 2, and the adder
+  // d + 1 clocks ago. The product of lane k reaches its adder at d = k + 3, and the adder
   // output of a step 3 product is the sum of the slot.
-  logic [4:0]          valid_pipe, last_pipe;
-  logic [1:0]          slot_pipe [5];
-  logic [TAG_BITS-1:0] tag_pipe [5];
+  logic [5:0]          valid_pipe, last_pipe;
+  logic [1:0]          slot_pipe [6];
+  logic [TAG_BITS-1:0] tag_pipe [6];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_pipe <= '0;
       last_pipe  <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[3:0], reading};
-      last_pipe  <= {last_pipe[3:0], reading && step == 2'd3};
+      valid_pipe <= {valid_pipe[4:0], reading};
+      last_pipe  <= {last_pipe[4:0], reading && step == 2'd3};
     end
     slot_pipe[0] <= slot;
     tag_pipe[0]  <= held_tag;
-    for (int d = 1; d < 5; d++) begin
+    for (int d = 1; d < 6; d++) begin
       slot_pipe[d] <= slot_pipe[d-1];
       tag_pipe[d]  <= tag_pipe[d-1];
     end
@@ -157,7 +168,7 @@ module fb_mac
   for (genvar g = 0; g < 2; g++) begin : g_group
     for (genvar k = 0; k < 3; k++) begin : g_lane
       logic [8:0]                     lane_address;
-      logic                           lane_enable, lane_zero;
+      logic                           lane_enable;
       logic [COEF_BITS-1:0]           lane_coef;
       logic [WORD_BITS-1:0]           word;
       logic signed [PRODUCT_BITS-1:0] product_re, product_im;
@@ -165,22 +176,19 @@ module fb_mac
       if (k == 0) begin : g_first
         assign lane_address = address[g];
         assign lane_enable  = enable[g];
-        assign lane_zero    = zero[g];
-        assign lane_coef    = group_coef[g];
+        assign lane_coef    = coef_held[g];
       end else begin : g_later
         assign lane_address = address_delay[g][k-1];
         assign lane_enable  = enable_delay[g][k-1];
-        assign lane_zero    = zero_delay[g][k-1];
         assign lane_coef    = coef_delay[g][k-1];
       end
 
-      fb_ram #(.WIDTH(WORD_BITS), .DEPTH(512)) taps (
+      fb_tap_ram #(.WIDTH(WORD_BITS)) taps (
         .clk,
         .write_enable(write_enable[g] && write_lane == 2'(k)),
         .write_address({write_row[5*g +: 5] + {3'd0, write_slot}, write_index}),
         .write_data(write_data[WORD_BITS*g +: WORD_BITS]),
         .read_enable(lane_enable),
-        .read_zero(lane_zero),
         .read_address(lane_address),
         .read_data(word)
       );
@@ -196,7 +204,7 @@ module fb_mac
       assign total_im[g][k] = acc_im + SUM_BITS'(product_im);
 
       always_ff @(posedge clk) begin
-        if (last_pipe[k+2] || !valid_pipe[k+2]) begin
+        if (last_pipe[k+3] || !valid_pipe[k+3]) begin
           acc_re <= '0;
           acc_im <= '0;
         end else begin
@@ -217,11 +225,11 @@ module fb_mac
     finishing   = 1'b0;
     finish_lane = '0;
     for (int k = 0; k < 3; k++)
-      if (last_pipe[k+2]) begin
+      if (last_pipe[k+3]) begin
         finishing   = 1'b1;
         finish_lane = 2'(k);
       end
-    finish_slot    = slot_pipe[2 + int'(finish_lane)];
+    finish_slot    = slot_pipe[3 + int'(finish_lane)];
     finish_antenna = {1'b0, finish_slot, 1'b0} + {2'b00, finish_slot} + {2'b00, finish_lane};
   end
 
@@ -229,7 +237,7 @@ module fb_mac
     if (rst) sum_valid <= 1'b0;
     else     sum_valid <= finishing && finish_antenna < 4'd8;
     sum_antenna <= finish_antenna[2:0];
-    sum_tag     <= tag_pipe[2 + int'(finish_lane)];
+    sum_tag     <= tag_pipe[3 + int'(finish_lane)];
     even_re     <= total_re[0][finish_lane];
     even_im     <= total_im[0][finish_lane];
     odd_re      <= total_re[1][finish_lane];

@@ -108,7 +108,7 @@ module synthesis_bank
 
   // Output sequence: 16 samples of 12 clocks. It starts SEND_WAIT clocks after the last z
   // write, which keeps the first output 257 clocks after hop_ready.
-  localparam int SEND_WAIT = 66;
+  localparam int SEND_WAIT = 65;
 
   logic        send_start;
   logic [2:0]  send_hop, out_hop;

@@ -75,11 +75,20 @@ UNITS = {
         "args": ["+vec={build}/det"],
     },
     "energy_ram": {
-        "yosys": "read_slang syn/ecp5_cells.sv rtl/energy_ram.sv --top energy_ram; synth -flatten -top energy_ram; "
+        "yosys": "read_slang syn/ecp5_cells.sv rtl/ebr.sv rtl/energy_ram.sv --top energy_ram; synth -flatten -top energy_ram; "
                  "rename energy_ram energy_ram_netlist; write_verilog -noattr {build}/energy_ram_netlist.v",
         "sources": ["rtl/energy_ram.sv", "{build}/energy_ram_netlist.v", "tb/unit/energy_ram_tb.sv"],
         "top": "energy_ram_tb",
         "args": ["+seed=1"],
+    },
+    "tap_ram": {
+        "yosys": "read_slang syn/ecp5_cells.sv rtl/ebr.sv rtl/fb_ram.sv --top fb_tap_ram -G WIDTH=24; synth -flatten -top fb_tap_ram; "
+                 "rename fb_tap_ram tap_ram_narrow; write_verilog -noattr {build}/tap_ram_narrow.v; design -reset; "
+                 "read_slang syn/ecp5_cells.sv rtl/ebr.sv rtl/fb_ram.sv --top fb_tap_ram -G WIDTH=36; synth -flatten -top fb_tap_ram; "
+                 "rename fb_tap_ram tap_ram_wide; write_verilog -noattr {build}/tap_ram_wide.v",
+        "sources": ["tb/ecp5/DP16KD.sv", "rtl/fb_ram.sv", "{build}/tap_ram_narrow.v", "{build}/tap_ram_wide.v",
+                    "tb/unit/tap_ram_tb.sv"],
+        "top": "tap_ram_tb",
     },
     "eigen": {
         "vectors": ["tb/unit/eigen_vectors.py", "--out", "{build}"],
