@@ -69,16 +69,24 @@ SPI port
 ``spi_sclk`` enters on A12 (PCLKT0_0) and reaches a DCCA 0.250 ns later,
 then the global network. Every SPI register runs on it. MOSI is shifted in
 on the rising edge. The MISO shift register is loaded and shifted on the
-falling edge and drives the pin directly. ``spi_cs_n`` clears the bit
-counter and shift registers asynchronously and switches the MISO output
-enable through one LUT.
+falling edge and drives the pin directly. ``spi_cs_n`` switches the MISO
+output enable through a LUT (``miso_oe``), and nextpnr adds a second LUT
+that inverts it for the pin's tristate input. It also clears the bit
+counter and shift registers asynchronously.
 
 The SPI port has a floorplan region of its own, ``spi`` in
 ``syn/floorplan.py`` (columns 44 to 76, rows 0 to 12), next to its pins in
-row 0 of bank 0 (C10, the MISO pin, is at X56/Y0). On seed 1 the MISO
-register sits at X54/Y8. Its cell takes the top-level net name ``miso``,
-so the pre-place script does not constrain it. On every seed the placer
-still put it beside the rest of the port (columns 53 to 59, rows 6 to 11).
+row 0 of bank 0 (C10, the MISO pin, is at X56/Y0). Yosys names the MISO
+register and the enable LUT after the top-level nets ``miso`` and
+``miso_oe`` rather than after the port, so the pre-place script holds them
+in the region by those net names, and stops if either name is missing.
+
+The figures below come from the release run, in which neither cell was
+constrained. The placer still put the register beside the rest of the port
+on every seed (X54/Y8 on seed 1, columns 53 to 59 and rows 6 to 11 over
+the four seeds). The constraint can only keep it in that area, but the
+register-to-pin, SCLK-to-register and cs_n-to-enable rows and the seed
+table are to be measured again on a routed run that has it.
 
 .. list-table::
    :header-rows: 1

@@ -27,16 +27,16 @@ json.dump(sites, open(%r, "w"))
 
 
 def read_floorplan(path):
-    """REGIONS and UNITS of the pre-place script, read without running it."""
+    """REGIONS, UNITS, NETS and NET_CELL of the pre-place script, read without running it."""
     tree = ast.parse(pathlib.Path(path).read_text())
     found = {}
     for node in tree.body:
         if isinstance(node, ast.Assign) and len(node.targets) == 1 and isinstance(node.targets[0], ast.Name):
-            if node.targets[0].id in ("REGIONS", "UNITS"):
+            if node.targets[0].id in ("REGIONS", "UNITS", "NETS", "NET_CELL"):
                 found[node.targets[0].id] = ast.literal_eval(node.value)
-    if set(found) != {"REGIONS", "UNITS"}:
-        raise ValueError(f"{path}: no REGIONS or UNITS table")
-    return found["REGIONS"], found["UNITS"]
+    if set(found) != {"REGIONS", "UNITS", "NETS", "NET_CELL"}:
+        raise ValueError(f"{path}: no REGIONS, UNITS, NETS or NET_CELL")
+    return found["REGIONS"], found["UNITS"], found["NETS"], found["NET_CELL"]
 
 
 def device_sites():
@@ -60,7 +60,15 @@ def device_sites():
     return sites
 
 
-def placed_cells(netlist):
+def unit_of(name, nets, net_cell):
+    """The unit of a cell, or for a top-level cell named after a net in NETS that net."""
+    if "." in name:
+        return name.split(".", 1)[0]
+    match = re.match(net_cell, name)
+    return match.group(1) if match and match.group(1) in nets else "top"
+
+
+def placed_cells(netlist, nets, net_cell):
     design = json.load(open(netlist))
     module = design["modules"].get("top") or next(iter(design["modules"].values()))
     cells = []
@@ -72,8 +80,7 @@ def placed_cells(netlist):
         if not match:
             unplaced.append(name)
             continue
-        cells.append((name.split(".", 1)[0] if "." in name else "top", cell["type"], int(match.group(1)),
-                      int(match.group(2))))
+        cells.append((unit_of(name, nets, net_cell), cell["type"], int(match.group(1)), int(match.group(2))))
     if unplaced:
         raise ValueError(f"{len(unplaced)} cells have no placement, for example {unplaced[0]}")
     if not cells:
@@ -88,9 +95,10 @@ def columns(positions):
 
 
 def analyse(netlist, floorplan):
-    regions, units = read_floorplan(floorplan)
+    regions, units, nets, net_cell = read_floorplan(floorplan)
+    units = {**units, **nets}
     sites = device_sites()
-    cells = placed_cells(netlist)
+    cells = placed_cells(netlist, nets, net_cell)
     present = {unit for unit, _, _, _ in cells}
     missing = sorted(set(units) - present)
     if missing:

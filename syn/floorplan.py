@@ -5,6 +5,8 @@
 # in bank 0. Regions overlap on purpose so the
 # placer keeps room around the EBR and multiplier columns.
 
+import re
+
 REGIONS = {
     "left": (0, 0, 72, 95),
     "centre": (36, 0, 96, 95),
@@ -29,11 +31,29 @@ UNITS = {
     "spi": "spi",
 }
 
+# Top-level cells that Yosys names after a top-level net (miso_TRELLIS_FF_Q),
+# by that net. The MISO register and its enable belong to the SPI port.
+NETS = {
+    "miso": "spi",
+    "miso_oe": "spi",
+}
+NET_CELL = r"(.+?)_(TRELLIS_FF|LUT4)_[A-Z]+(_\d+)?$"
+
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
+held = set()
 for cell_name, cell in ctx.cells:
-    unit = cell_name.split(".", 1)[0]
-    region = UNITS.get(unit)
+    if "." in cell_name:
+        region = UNITS.get(cell_name.split(".", 1)[0])
+    else:
+        net = re.match(NET_CELL, cell_name)
+        region = NETS.get(net.group(1)) if net else None
+        if region:
+            held.add(net.group(1))
     if region and cell.type not in ("TRELLIS_IO", "DCCA", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "IDDRX2F", "ODDRX2F"):
         ctx.constrainCellToRegion(cell_name, region)
+
+# a renamed net would silently leave its cells free
+if held != set(NETS):
+    raise RuntimeError("floorplan: no top-level cell for net " + ", ".join(sorted(set(NETS) - held)))
