@@ -82,10 +82,17 @@ long:
 coverage:
 	$(PYTHON) scripts/coverage.py --jobs 3
 
-# every check of a release, the routed runs beside the rest; -k so that one
-# failing target does not hide the others
+# Every check of a release, with -k so that one failing target does not hide
+# the others. Synthesis runs first, then the routed runs and the other checks
+# in two makes side by side, so the routed runs never wait for a job slot.
+# Without a netlist the routed runs are skipped and counted as failed.
 release:
-	$(MAKE) -k -j2 pnr release-checks
+	status=0; \
+	$(MAKE) synth || status=1; \
+	if [ $$status -eq 0 ]; then $(MAKE) -k pnr & routed=$$!; fi; \
+	$(MAKE) -k release-checks || status=1; \
+	if [ -n "$${routed:-}" ]; then wait $$routed || status=1; fi; \
+	exit $$status
 
 # smoke test on the synthesized netlist at the pins, outside CI (about 11 minutes)
 netlist: synth
