@@ -192,9 +192,9 @@ always @(posedge `PROBE_CLK)
 
 // covariance updates
 // Each lane's hop runs from its start pulse, and its write-back strobe comes
-// seven clocks after the step that issued it, so a lane's count is cut there.
+// eight clocks after the step that issued it, so a lane's count is cut there.
 localparam int LANES = 6;
-localparam int WRITE_DELAY = 7;
+localparam int WRITE_DELAY = 8;
 logic [LANES-1:0] lane_start_line[WRITE_DELAY + 1];
 logic [LANES-1:0] lane_write;
 int lane_count[LANES] = '{LANES{0}};
@@ -206,7 +206,7 @@ longint latest_cov_hop = 0;
 longint updates_total = 0;
 
 for (genvar n = 0; n < LANES; n++) begin : g_lane_probe
-  assign lane_write[n] = `PROBE_COV.g_lane[n].lane.write7;
+  assign lane_write[n] = `PROBE_COV.g_lane[n].lane.write8;
 end
 
 always @(posedge `PROBE_CLK) begin
