@@ -2,7 +2,12 @@ Design review
 =============
 
 The design review of the plan gave findings DR-1 to DR-18, each with a
-worked failing case. The table gives the case in short, its severity, what
+worked failing case. The change to exponential forgetting was reviewed
+once more, before its design work, by one reader who had only the
+requirements and the plan. That review gave DR-19, and the figures it
+worked (the accumulator's range, the floor's bias and the time to null a
+new direction) are derived in the specification's covariance accumulator
+section. The table gives the case in short, its severity, what
 the design does about it, and the test or run that would fail without the
 fix. A test marked open is
 named but not yet written, and the known-issues list in the README carries
@@ -65,11 +70,15 @@ it. The README gives the commit and run of every result.
      - With forgetting, a reassigned slot kept the old band's covariance
        for several milliseconds and nulled the wrong direction.
      - medium
-     - A per-slot fresh flag makes the first touch write ``x x^H`` without
-       reading. This belongs to the forgetting release.
+     - A per-slot fresh flag, set for a newly used or reassigned slot and
+       for every used slot when an antenna returns to the mask, makes the
+       first touch write ``x x^H`` without reading.
      - Top-level tests ``forgetting_reassign`` (the new band nulled from
        its first hand-over, and not nulled by the model without fresh
-       starts) and ``forgetting_card_loss`` (a valid-mask change)
+       starts) and ``forgetting_card_loss`` (a valid-mask change), the
+       covariance unit testbench ``cov_accumulator``, the fresh-start model
+       tests in ``test_spec_forgetting.py``, and the reassigned slot of
+       ``make perf`` with and without fresh starts
    * - DR-6
      - The output phase after a core reset depended on which card locked
        first, and a read point four samples after the marker left the later
@@ -186,3 +195,18 @@ it. The README gives the commit and run of every result.
        core side resamples the request level whenever it leaves reset.
      - Top-level tests ``spi_handshake`` and ``resets``, first frame after
        each reset without a dummy read
+   * - DR-19
+     - Under forgetting, a band that moved from one slot to another at a
+       boundary started fresh in its new slot, while the slot it left still
+       named it in the vector sets in use. It passed unnulled for two
+       windows (2 ms) although it stayed flagged.
+     - medium
+     - A band keeps its slot number while it stays flagged (the ranking
+       puts slot holders first), so a decision never moves a band. The
+       fresh cases are a newly used or reassigned slot, an antenna back in
+       the mask and the first window after alignment.
+     - Top-level test ``forgetting_slot_keep`` (a band next to flagged
+       ones becomes flagged while another clears, no band that stays
+       flagged changes slot, only the reassigned slot is fresh, bands that
+       stay flagged nulled in every hop), model test
+       ``test_reassigned_and_newly_used_slots_are_fresh_and_kept_bands_are_not``
