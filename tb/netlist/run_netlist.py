@@ -26,7 +26,8 @@ COMMAND_REGISTER = 0x0002
 
 NOT_AT_PINS = ("hop numbering and masks as presented, presented samples against the stimulus, window starts "
                "and iterations, register-write timing and rejection, corner-turn reads after rewrite, "
-               "zeros of invalid antennas at the projection")
+               "zeros of invalid antennas at the projection, the fresh slots and forgetting shift that the "
+               "covariance accumulator takes (the model's fresh rule is checked, and the bit-exact output judges them indirectly)")
 
 
 # netlist
@@ -212,7 +213,7 @@ def main():
     failed = 0
     for name in args.tests:
         check = top.run_test(name, binary, False, args.wall_limit, args.plant, segmenter=pin_segments,
-                             runs=BUILD / f"runs_{verilog.stem}")
+                             runs=BUILD / f"runs_{verilog.stem}", probes=False)
         print(top.report(check), flush=True)
         failed += bool(check.failures)
     if args.invert_lut:

@@ -2280,6 +2280,8 @@ for name in ("card_loss", "dead_window", "slot_reassign"):
     CHECKS[name].append(check_expected_fresh)
 for checks in CHECKS.values():
     checks += [check_fresh_rule, check_rtl_fresh, check_rtl_shift]
+# checks that read the RTL's internal probes, which a netlist run does not have
+PROBE_CHECKS = (check_rtl_fresh, check_rtl_shift)
 
 
 class Context:
@@ -2306,7 +2308,7 @@ def plant_fault(plant, logs, case):
                           for a, v, r, h, w, t in logs.regwrites]
 
 
-def analyse(name, case, run, pins, frame_flips, standin, plant=None, segmenter=None):
+def analyse(name, case, run, pins, frame_flips, standin, plant=None, segmenter=None, probes=True):
     check = Check(name)
     logs = Logs(run)
     renumber_hops(logs)
@@ -2342,6 +2344,8 @@ def analyse(name, case, run, pins, frame_flips, standin, plant=None, segmenter=N
     if not standin and name not in CHECKS and expectations:
         check.fail(f"no checks registered for this case, so {', '.join(expectations)} would go unchecked")
     for function in ([] if standin else CHECKS.get(name, [])):
+        if not probes and function in PROBE_CHECKS:
+            continue
         try:
             function(check, ctx)
         except (KeyError, IndexError, ValueError) as error:
@@ -2359,7 +2363,7 @@ def load_case(name):
     return json.loads(path.read_text())
 
 
-def run_test(name, binary, standin, wall_limit, plant=None, coverage=None, segmenter=None, runs=None):
+def run_test(name, binary, standin, wall_limit, plant=None, coverage=None, segmenter=None, runs=None, probes=True):
     check = Check(name)
     started = time.time()
     try:
@@ -2376,7 +2380,7 @@ def run_test(name, binary, standin, wall_limit, plant=None, coverage=None, segme
             arguments.append(f"+verilator+coverage+file+{data}")
         with open(run / "sim.log", "w") as handle:
             result = subprocess.run(arguments, cwd=run, stdout=handle, stderr=subprocess.STDOUT, timeout=wall_limit)
-        check = analyse(name, case, run, pins, frame_flips, standin, plant, segmenter)
+        check = analyse(name, case, run, pins, frame_flips, standin, plant, segmenter, probes)
         if result.returncode != 0:
             tail = [line for line in (run / "sim.log").read_text().splitlines() if line.strip()][-3:]
             check.fail(f"simulation exit status {result.returncode}: " + " | ".join(tail))

@@ -5,7 +5,8 @@ massive-MIMO radio unit, on one LFE5U-85F (CABGA554, speed grade 7). Two
 LVDS front-end links bring in sixteen antennas of 7.68 MS/s; each antenna is
 split into 32 bands by a 2x-oversampled filter bank; up to eight bands with
 narrowband interference are flagged; each flagged band's 16x16 covariance
-is accumulated over 1 ms, its dominant eigenvector found by power iteration
+is accumulated with exponential forgetting (a time constant of 512 hops,
+1.07 ms, at the default shift), its dominant eigenvector found by power iteration
 and projected out; and the bands are rebuilt and sent to the baseband card
 on an LVDS link. An SPI register port controls it and reads a 2,048-sample
 IQ capture. The core runs at 92.16 MHz and the pin-to-pin latency is fixed
@@ -182,10 +183,8 @@ Each entry gives the figure, the cause and what was tried.
    primitive figures. The SPI budget rests on the
    assumed clock network (up to 3.0 ns) and board flight times; without
    them the port would reach
-   48.0 MHz instead of 32.4 MHz for a 5 ns master. The MISO register's
-   cell is named `miso` at the top level, so the floorplan script does not
-   constrain it to the `spi` region; the placer put it beside the port on
-   every seed, but nothing holds it there.
+   48.0 MHz instead of 32.4 MHz for a 5 ns master. The MISO register and its output
+   enable are held in the `spi` region by the floorplan script.
 4. **The prototype's design search is not reproducible across
    floating-point environments.** `scripts/gen_prototype.py --search` (40
    random starts, BFGS and 1,000 reweighted Levenberg-Marquardt steps with
@@ -223,9 +222,13 @@ Each entry gives the figure, the cause and what was tried.
     14 in the projection (12) and 8 in the detector (6). The antenna-to-band
     corner turn takes 32 EBR and the detector 3 that no estimate line
     holds. The logic (about 36,300 LUTs) is under the 53,000 estimated.
-11. **Forgetting release not built** (DR-5). The covariance pipeline keeps
-    room for the shift-and-subtract stage and the register reads back, but
-    nothing uses it, and the test `forgetting_reassign` does not exist.
+11. **Null delay after a direction change.** With forgetting, an
+    interferer that changes direction in a band that stays flagged is
+    nulled to 25 dB from window `k + 4` (4 to 5 ms at the default window
+    and shift) instead of `k + 2` with the block window. The model gives
+    11.1, 21.0 and 29.9 dB in windows `k + 2` to `k + 4` (`make perf`).
+    No requirement bounds this delay. A smaller FORGET_SHIFT shortens it
+    at the cost of noise averaging.
 12. **Coverage gaps.** 80 of the 2,715 RTL lines are not reached by the
     top-level tests (release run). 76 are waived with a reason each in
     `tb/top/coverage_waivers.txt`: constant functions evaluated at
@@ -273,6 +276,38 @@ Each entry gives the figure, the cause and what was tried.
     judged by the full-device runs only.
 20. **Icarus.** The band detector's unit testbench does not build in Icarus
     (variable lifetime); CI runs every unit testbench in Verilator.
+
+21. **A returning card is not nulled for two windows.** A card lost in
+    window `k` and back in window `k + 1` passes unnulled in windows
+    `k + 2` and `k + 3`, whose vector sets come from windows that left it
+    out, and is nulled again from `k + 4` (about 2 ms at the default
+    window). The block window behaved the same, and ANT_VALID bits 31:16
+    show it. In `forgetting_card_loss` the remaining card keeps 29.2 dB in
+    window `k + 1` against the 25 dB bar.
+22. **Where the bars are measured under forgetting.** The suppression and
+    loss bars are measured in window 3 with the vectors of window 1, whose
+    covariance holds only the 480 hops since the slot's fresh start, not
+    the settled average. The worst suppression over the grid moved from
+    28.6 to 27.6 dB (`runs/perf-full.md`).
+23. **Covariance lane timing that has no margin by design.** Lane 5 reads
+    the last operand of a slot's vector one to two clocks before the next
+    slot's vector overwrites that half of the lane's vector RAM. The
+    schedule is fixed and every test runs it, but any extra delay on that
+    path breaks it.
+24. **Forgetting shift outside 1 to 11.** The lanes' shifter takes any
+    4-bit value, so 0 and 12 to 15 are kept out only by the register
+    file's check. The model raises an error where the 48-bit accumulator
+    would wrap, so it cannot stand in for a wrapped result.
+25. **What the covariance unit testbench does not judge.** It drives the
+    detector's slot-new flags itself, so the agreement between detector
+    and accumulator is judged only at the top level (every top-level test
+    compares the accumulator's fresh slots with the model's). Some windows
+    of the unit testbench are checked only through the readout of a later
+    window (a blocked readout, an eigen reset at the first hop).
+26. **First access after link, eigen and core resets.** At the specified
+    SPI timing an access reaches the core 11 to 12 (link), 28 (eigen) and
+    30 (core) clocks after the reset ends, so only rst_n and the core
+    reset with SCLK out of specification are hit in the first clock.
 
 ## Tools
 
