@@ -1,6 +1,6 @@
 # Performance run
 
-Commit: work tree on 398b374. Command: `python3 model/perf.py --out runs/perf-full.md`. 239 runs on 3 processes took 7.2 minutes. Every run is full size: windows of 480 hops, 16 antennas, 32 bands, 8 slots and the default thresholds, iteration count and forgetting shift (9). Prototype: design 2, 128 taps.
+Commit: work tree on 70437b3. Command: `python3 model/perf.py --out runs/perf-full.md`. 239 runs on 3 processes took 6.0 minutes. Every run is full size: windows of 480 hops, 16 antennas, 32 bands, 8 slots and the default thresholds, iteration count and forgetting shift (9). Prototype: design 2, 128 taps.
 
 Suppression and wanted-signal loss are measured by passing each component alone (wanted signal, each interferer) through the analysis bank, the projection and the synthesis bank with the slot tables, vector sets and hop masks that the composite run produced, hop by hop. Every run first replays the composite the same way and must match the model's own output bit for bit. Figures are taken over one window with fixed weights, from the first output sample that no earlier band hop reaches, and compare y[n] with the input at n - 127. Per-band figures integrate a Welch estimate (1,024 points, 4-term Blackman-Harris window, half overlap) over each band's 240 kHz, and are summed over the valid antennas.
 
