@@ -74,66 +74,86 @@ datapath uses.
 of `make synth` and `make pnr` is skipped only when the content of its
 inputs is unchanged.
 
-## Release 1.0
+## Release 2.0
 
-Release 1.0 is commit fe19a3b. `make release` ran on a clean clone of it
-with an empty `build/` (`runs/release-1.0.md`). An earlier run of the same
-target on 49d99b0, which has the same RTL, constraints and flow, gave the
-same netlist and byte-identical routed results. The commits after fe19a3b
-add only the run records and the figures taken from them. Every check passed except
+Release 2.0 is commit 70437b3. `make release` ran on a clean clone of it
+with an empty `build/` (`runs/release-2.0.md`, routed results in
+`runs/pnr-08-release-2.0.md`). The commits after 70437b3 add the run
+records, the documents' routed figures, the README and an update of the
+four-state run's bad-copy patch (a test input, `tests/cases/`); RTL,
+constraints, model and flow are those of 70437b3. Every check passed except
 the hold judgement, which has no skew figure to judge against, so the
-target ended with exit status 2. The table below gives each figure and the
-known issues give what is open.
+target ended with exit status 2.
 
-Met at release 1.0: every clock on all four seeds with the bitstreams
-packed, every clock crossing bit within its bound on every seed, a timing
-budget for every external interface, the fixed 200-sample latency, every
-top-level, unit and full-length test bit exact with the model, the
-performance bars of the specification, 97.1% line coverage of the RTL by
-the top-level testbench, the netlist smoke test and the four-state run.
+Since release 1.0 the covariance accumulator forgets exponentially instead
+of summing each window (FORGET_SHIFT, default 9, a time constant of 512
+hops), the filter banks' window-tap block RAMs read through the DP16KD
+output register with the latency unchanged at 2,400 core clocks, the MISO
+register and its output enable are held in the `spi` region, the decision
+start is stated once (391 core clocks before the window boundary) and
+tested at that clock, and `make release` starts the routed runs as soon as
+synthesis ends.
+
+Met at release 2.0: every clock on all four seeds with at least 1.09 ns of
+core setup slack on every seed and the bitstreams packed, every clock
+crossing bit within its bound on every seed, a timing budget for every
+external interface, the fixed 200-sample latency, every top-level, unit
+and full-length test bit exact with the model, the performance bars of the
+specification with forgetting, 97.0% line coverage of the RTL by the
+top-level testbench, the netlist smoke test, the four-state run and every
+planted fault caught.
 
 Open: hold against the clock network's skew (no grade-7 figure to judge
 with, and every clock tolerates at least 0.228 ns), I/O budgets that rest
-on marked assumptions, a thin core setup margin (0.098 ns on seed 2), the
-forgetting release (DR-5), and three reported figures that have no bar but
-are weak: 31.3 dB next to a flagged band, 1.96 dB of loss inside a nulled
-band, and no automatic flagging under strong wanted signals. The known
-issues give each.
+on marked assumptions, five RTL lines that no test reaches and none waives,
+and figures that have no bar but are weak: 31.3 dB next to a flagged band,
+1.95 dB of loss inside a nulled band, no automatic flagging under strong
+wanted signals, a null four windows after a direction change and a
+returning card unnulled for two windows. The known issues give each.
+
+Release 1.0 is commit fe19a3b (`runs/release-1.0.md`,
+`runs/pnr-06-release.md`), with the block window.
 
 ## Status
 
 Figures come from the run and commit named beside them. "Release run" is
-`make release` on fe19a3b (`runs/release-1.0.md`, `runs/pnr-06-release.md`).
+`make release` on 70437b3 (`runs/release-2.0.md`,
+`runs/pnr-08-release-2.0.md`). Where a figure changed since release 1.0
+(fe19a3b, `runs/release-1.0.md`), the release 1.0 figure follows it as
+"1.0:".
 
 | Target | Bar | Figure | Met | Run, commit |
 |---|---|---|---|---|
-| Every clock on the LFE5U-85F | 92.16 MHz core, every clock met on the committed seed and at least one other, all four reported, no allow-fail option | met on all four seeds: core 95.03 (committed seed 1), 93.01, 100.98 and 97.34 MHz; eigen 72.20, 78.47, 88.16 and 85.26 MHz against 61.44; receive and SPI clocks met on every seed; every bitstream packs | yes | release run, fe19a3b |
-| Hold, nextpnr | no violation | none printed on any seed, with the global clocks taken as skew free | yes | release run, fe19a3b |
-| Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated 0.228 ns on `clk_core` (seeds 1, 3 and 4), 0.363 ns on seed 2, 0.228 to 0.394 ns on `clk_eigen`, 0.394 ns on the receive and SPI clocks | not judged | release run, fe19a3b |
-| Clock crossings | every bit synchronized and bounded in the routed delays | 1,780 bits in 29 crossings, every bit at its synchronizer or bundled register and within its bound on all four seeds; tightest margin 4.77 ns (seed 3) | yes | release run, fe19a3b |
-| External interfaces | a timing budget for each, assumed figures marked | receive and transmit links, SPI port, reference clock, reset, trigger and interrupt pins; at 25 MHz MISO leaves 9.59 ns for the master's setup on seed 1 (9.32 ns on seed 4), so a 5 ns master has 4.6 ns of margin | yes, on marked assumptions | `doc/link_io.rst`, `doc/io_timing.rst` from the release run's seed 1 |
-| Every unit alone, out of context | about 123 MHz (eigen solver about 82 MHz) | every unit meets on seeds 1 to 3 | yes | `runs/ooc-*.md`, 9d2962f, 92cad79, ceb1a8c and 31db816 |
-| Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,400.224 to 2,400.699 core clocks at the pins in every top-level test, 2,399.224 after a core reset; unchanged across the relock of the full-length run (2,400.4540 and 2,400.3120 core clocks with the wander taken out, before and after) | yes | release run, fe19a3b |
-| RTL bit exact with the model | every output sample | 46 top-level tests bit exact at the pins (37 in CI), 13 unit testbenches, 61,417 words of the full-length run; all 47 top-level tests with `meet_config_decision_edge` (38 in CI) | yes | release run, fe19a3b; `run_top.py --all`, 41e7a4c |
-| Full-length run at the stated rates | 7.68 MS/s per antenna, 368.64 Mb/s per pair, 5.7 covariance updates a core clock | eight 1 ms windows bit exact; card rates within the wander's allowance, baseband rates within 0.01 ppm of the reference, 5.6667 updates a clock with eight slots against 5.6667 needed, no buffer over- or underflow | yes | release run `make long`, fe19a3b |
-| Relock after a clock loss | within 1 ms, same latency | card valid 9.46 us after its clock returned, latency unchanged | yes | release run `make long`, fe19a3b |
-| Reconstruction error, no band flagged | 45 dB below the signal, noise at -26 dBFS | 89.2 dB | yes | release run `make perf`, fe19a3b |
-| Reconstruction error, unflagged bands not next to a flagged band | 45 dB, noise at -26 dBFS | 49.0 dB worst: 50.5 dB two bands away, 49.0 dB three or more away | yes | release run `make perf`, fe19a3b |
-| Same at -40 dBFS noise | reported | 36.3 dB (two away 39.9 dB), under the 37.0 dB output rounding floor | - | release run `make perf`, fe19a3b |
-| Reconstruction error next to a flagged band | reported | 31.3 dB at -26 dBFS | - | release run `make perf`, fe19a3b |
+| Every clock on the LFE5U-85F | 92.16 MHz core, every clock met on the committed seed and at least one other, all four reported, no allow-fail option | met on all four seeds: core 108.10 (committed seed 1), 102.46, 105.85 and 107.23 MHz (1.0: 95.03, 93.01, 100.98, 97.34); eigen 85.41, 80.83, 83.55 and 87.83 MHz against 61.44 (1.0: 72.20, 78.47, 88.16, 85.26); receive and SPI clocks met on every seed; every bitstream packs | yes | release run, 70437b3 |
+| Core setup margin | 0.5 ns or more on every seed | 1.599, 1.090, 1.403 and 1.524 ns (1.0: 0.327, 0.098, 0.947, 0.577 ns) | yes | release run, 70437b3 |
+| Hold, nextpnr | no violation | none printed on any seed, with the global clocks taken as skew free | yes | release run, 70437b3 |
+| Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated on `clk_core` 0.363 ns on seed 1 and 0.228 ns on seeds 2 to 4 (1.0: 0.228, 0.363, 0.228, 0.228), 0.394 ns on `clk_eigen` on every seed (1.0: 0.228 to 0.394), 0.394 ns on the receive and SPI clocks | not judged | release run, 70437b3 |
+| Clock crossings | every bit synchronized and bounded in the routed delays | 1,780 bits in 29 crossings, every bit at its synchronizer or bundled register and within its bound on all four seeds; tightest margin 6.43 ns (seed 2; 1.0: 4.77 ns, seed 3) | yes | release run, 70437b3 |
+| External interfaces | a timing budget for each, assumed figures marked | receive and transmit links, SPI port, reference clock, reset, trigger and interrupt pins; MISO figures in the I/O timing document | yes, on marked assumptions | `doc/link_io.rst`, `doc/io_timing.rst` from the release run's seed 1 |
+| Every unit alone, out of context | about 123 MHz (eigen solver about 82 MHz) | every unit meets on seeds 1 to 3; the covariance accumulator with forgetting 145.90, 146.43 and 149.95 MHz | yes | `runs/ooc-*.md`, 9d2962f, 92cad79, ceb1a8c, 31db816 and e3dd8e8 |
+| Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,400.224 to 2,400.699 core clocks at the pins in the full-length run, unchanged across its relock (2,400.4540 and 2,400.3120 core clocks with the wander taken out, before and after) | yes | release run, 70437b3 |
+| RTL bit exact with the model | every output sample | 43 top-level tests bit exact at the pins in CI (1.0: 37) and all 52 in the coverage build (1.0: 46), 14 unit testbenches (1.0: 13), 61,417 words of the full-length run | yes | release run, 70437b3 |
+| Full-length run at the stated rates | 7.68 MS/s per antenna, 368.64 Mb/s per pair, 5.7 covariance updates a core clock | eight 1 ms windows bit exact with forgetting; card rates within the wander's allowance, baseband rates within 0.01 ppm of the reference, 5.6667 updates a clock with eight slots against 5.6667 needed, no buffer over- or underflow | yes | release run `make long`, 70437b3 |
+| Relock after a clock loss | within 1 ms, same latency | card valid 9.46 us after its clock returned, latency unchanged | yes | release run `make long`, 70437b3 |
+| Reconstruction error, no band flagged | 45 dB below the signal, noise at -26 dBFS | 89.2 dB | yes | release run `make perf`, 70437b3 |
+| Reconstruction error, unflagged bands not next to a flagged band | 45 dB, noise at -26 dBFS | 49.3 dB worst: 50.6 dB two bands away, 49.3 dB three or more away (1.0: 49.0, 50.5, 49.0) | yes | release run `make perf`, 70437b3 |
+| Same at -40 dBFS noise | reported | 36.3 dB (two away 39.8 dB; 1.0: 39.9), under the 37.0 dB output rounding floor | - | release run `make perf`, 70437b3 |
+| Reconstruction error next to a flagged band | reported | 31.3 dB at -26 dBFS | - | release run `make perf`, 70437b3 |
 | Mean output error of a changed band | within the specification's bounds, 0.005 LSB over all antennas and 0.02 LSB per antenna | +0.0002 and +0.0006 LSB | yes | `runs/output-offset.md`, cdff1e9; model test in CI |
-| Suppression of one interferer 30 dB above noise, wanted 0 to 15 dB per-band SNR | 25 dB | 28.6 dB worst over 100 geometries, 31.6 dB at the worst geometry | yes | release run `make perf`, fe19a3b |
-| Wanted-signal loss over the carrier, 30 degrees or more from the interferer | 1 dB | 0.90 dB worst (eight nulled bands), 0.21 dB at 15 dB wanted | yes | release run `make perf`, fe19a3b |
-| Wanted-signal loss in the worst nulled band | reported | 1.96 dB | - | release run `make perf`, fe19a3b |
-| New interferer flagged | within 2 ms of onset | 1.04 ms worst of 24 onsets | yes | release run `make perf`, fe19a3b |
-| Ninth interfering band | reported, not nulled | reported, passes through, counted | yes | release run `make perf` and top-level `slot_reassign`, fe19a3b |
-| Card loss and return with an interferer | 25 dB on the remaining antennas, invalid antennas zero | 45.3 dB worst block, lost card all zero | yes | release run `make perf` and top-level `card_loss`, fe19a3b |
-| Line coverage of the RTL by the top-level testbench | 90% | 97.1% (2,635 of 2,715 lines; 99.8% without the 76 waived); unit testbenches 96.0% | yes | release run `make coverage`, fe19a3b |
-| Smoke test on the synthesized netlist | bit exact at the pins, fails on a bad netlist | bit exact, 4,746 words; fails with one output LUT inverted | yes | release run `make netlist`, fe19a3b; failure shown in `runs/netlist-smoke.md`, c341e0a |
-| Four-state run (Icarus) | no X or Z on a control output after reset | none on 80 control signals of the top level, 90 unit signals and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, fe19a3b; failure in `runs/release-1.0.md` |
-| Planted faults | every one caught | 6 of 6 | yes | release run, fe19a3b |
-| Resources | the device | 41,357 of 83,640 logic cells (TRELLIS_COMB, 49%), 42,004 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D | yes | release run, seed 1, fe19a3b |
-| CI time | about 20 minutes | 5 min 32 s from a clean clone with an empty HOME | yes | `.ci/run`, 0965961 |
+| Suppression of one interferer 30 dB above noise, wanted 0 to 15 dB per-band SNR | 25 dB | 27.6 dB worst over 100 geometries (1.0: 28.6), 31.4 dB at the worst geometry (1.0: 31.6) | yes | release run `make perf`, 70437b3 |
+| Wanted-signal loss over the carrier, 30 degrees or more from the interferer | 1 dB | 0.90 dB worst (eight nulled bands), 0.21 dB at 15 dB wanted | yes | release run `make perf`, 70437b3 |
+| Wanted-signal loss in the worst nulled band | reported | 1.95 dB (1.0: 1.96) | - | release run `make perf`, 70437b3 |
+| New interferer flagged | within 2 ms of onset | 1.04 ms worst of 24 onsets | yes | release run `make perf`, 70437b3 |
+| Ninth interfering band | reported, not nulled | reported, passes through, counted | yes | release run `make perf` and top-level `slot_reassign`, 70437b3 |
+| Card loss and return with an interferer | 25 dB on the remaining antennas, invalid antennas zero | 44.8 dB worst block mid-window, 46.0 dB at window boundaries (1.0: 45.3, 45.5), lost card all zero | yes | release run `make perf` and top-level `card_loss`, `forgetting_card_loss`, 70437b3 |
+| Direction change in a band that stays flagged | reported (no bar) | same slot, no fresh start; new direction 11.1, 21.0 and 29.9 dB in windows `k + 2` to `k + 4`, nulled to 25 dB from `k + 4` (block window: `k + 2`) | - | release run `make perf` and top-level `forgetting_slot_keep`, 70437b3 |
+| Freed slot taken by another band | nulled from its first hand-over (DR-5) | starts fresh, 45.4 dB in window 5, two windows after the assignment (window 7 without the fresh start) | yes | release run `make perf` and top-level `forgetting_reassign`, 70437b3 |
+| Line coverage of the RTL by the top-level testbench | 90% | 97.0% (2,641 of 2,722 lines; 99.8% without the 76 waived); unit testbenches 95.9% (1.0: 97.1%, 2,635 of 2,715; units 96.0%) | yes | release run `make coverage`, 70437b3 |
+| Smoke test on the synthesized netlist | bit exact at the pins, fails on a bad netlist | bit exact, 4,746 words, without the accumulator's internal-probe checks; fails with one output LUT inverted | yes | release run `make netlist`, 70437b3; failure shown in `runs/netlist-smoke.md`, c341e0a |
+| Four-state run (Icarus) | no X or Z on a control output after reset | none on 80 control signals of the top level, 90 unit signals and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, 70437b3; failure in `runs/release-2.0.md`, 1571828 |
+| Planted faults | every one caught | 10 of 10 (1.0: 6 of 6), one more row recorded as equivalent | yes | release run, 70437b3 |
+| Resources | the device | 44,962 of 83,640 logic cells (TRELLIS_COMB, 53%), 44,529 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D (1.0: 41,357 cells, 42,004 FF) | yes | release run, seed 1, 70437b3 |
+| CI time | about 20 minutes | 6 min 50 s from a clean clone with an empty HOME (1.0: 5 min 32 s) | yes | `.ci/run`, 1571828 |
 
 ## Known issues
 
@@ -149,26 +169,27 @@ Each entry gives the figure, the cause and what was tried.
    timing database has no delay class for any global wire or pip, and no
    copy of the ECP5 and ECP5-5G Family Data Sheet that we could search holds
    its switching tables. Hold is therefore reported as the largest skew each
-   clock tolerates: 0.228 ns on `clk_core` on seeds 1, 3 and 4 (0.363 ns on
-   seed 2), 0.228 to 0.394 ns on `clk_eigen`, and 0.394 ns on the receive
-   and SPI clocks, where two registers in one tile set the limit (release
-   run, `runs/pnr-06-release.md`). The limit on `clk_core` and `clk_eigen`
-   is a block RAM write-data input fed from the next logic row through 77 ps
-   of routing, whose clock-to-Q (0.379 ns) less the RAM's hold leaves 0.228
-   ns; the two clock pins sit on different branches of one spine. Tried: the
+   clock tolerates: 0.363 ns on `clk_core` on seed 1 and 0.228 ns on seeds
+   2 to 4, and 0.394 ns on `clk_eigen`, the receive and the SPI clocks,
+   where two registers in one tile set the limit (release run,
+   `runs/pnr-08-release-2.0.md`). The limit on `clk_core` is a block RAM
+   input fed from the other branch of one spine: a write-data input
+   (detector energy RAM on seed 2, an overlap-add tap RAM on seed 3, a
+   covariance bank on seed 4) leaves 0.228 ns, and an address input 0.363
+   ns (a covariance bank on seed 1). Tried: the
    Trellis database, nextpnr's timing model, and searches for the data
    sheet's switching tables and Lattice's clocking guides. With the figure,
    `make pnr HOLD_SKEW_NS=<figure>` judges every endpoint (the clock plan
    lists which ones miss at 0.394 and 0.45 ns).
-2. **Timing margin at full size.** Every clock meets on all four seeds of the
-   release run, but the core's worst setup slack is only 0.327, 0.098,
-   0.947 and 0.577 ns on seeds 1 to 4, far less than the third of a period
-   that a unit alone is given. The worst core path on seeds 1 and 2 is a
-   window-tap block RAM of analysis bank B, read without its output
-   register (5.05 ns clock-to-output), driving a multiplier 41 columns away
-   through 5.4 to 5.8 ns of routing. Registering that RAM output, or
-   keeping the multiplier beside its RAM, is the next change if the design
-   grows. The placement
+2. **Timing margin at full size.** The core's worst setup slack is 1.599,
+   1.090, 1.403 and 1.524 ns on seeds 1 to 4 (release run; release 1.0 had
+   0.327, 0.098, 0.947 and 0.577 ns), above the 0.5 ns aimed at, but still
+   less than the third of a period that a unit alone is given. What limits
+   it now is control logic of seven to nine LUT levels or one long route:
+   the detector's slot assignment (`next_forced` to the `work_band`
+   enables, seeds 1 and 2), the synthesis bank B's row reset (seed 3) and
+   the front end's card B lock into `read_slot` (seed 4). Only 6 to 24 of
+   the 85,303 core endpoints have less than 2 ns of slack. The placement
    estimates do not rank the routed results, so only routed runs judge a
    change.
 3. **I/O budgets rest partly on assumed figures.** The global clock network
@@ -221,7 +242,8 @@ Each entry gives the figure, the cause and what was tried.
 10. **Estimates exceeded.** Multipliers: 18 per filter bank (estimate 16),
     14 in the projection (12) and 8 in the detector (6). The antenna-to-band
     corner turn takes 32 EBR and the detector 3 that no estimate line
-    holds. The logic (about 36,300 LUTs) is under the 53,000 estimated.
+    holds. The logic (about 39,800 LUTs with forgetting) is under the
+    53,000 estimated.
 11. **Null delay after a direction change.** With forgetting, an
     interferer that changes direction in a band that stays flagged is
     nulled to 25 dB from window `k + 4` (4 to 5 ms at the default window
@@ -229,28 +251,37 @@ Each entry gives the figure, the cause and what was tried.
     11.1, 21.0 and 29.9 dB in windows `k + 2` to `k + 4` (`make perf`).
     No requirement bounds this delay. A smaller FORGET_SHIFT shortens it
     at the cost of noise averaging.
-12. **Coverage gaps.** 80 of the 2,715 RTL lines are not reached by the
+12. **Coverage gaps.** 81 of the 2,722 RTL lines are not reached by the
     top-level tests (release run). 76 are waived with a reason each in
     `tb/top/coverage_waivers.txt`: constant functions evaluated at
     elaboration, branches that end in a return (which Verilator 5.046 does
     not count), defaults of case statements over every named state, the end
     of a hop schedule that the next hop always cuts short, and late work
-    that only settings the register file rejects can cause. Four are missed and not waived: the negative
-    wrap of the front end's sample index (`frontend.sv` line 459), a branch
-    of the detector's slot-new clear (`band_detector.sv` line 130) and the
-    solver's empty-length branch (`eigen_solver.sv` lines 645 and 646).
+    that only settings the register file rejects can cause. Five are missed
+    and not waived: the negative wrap of the front end's sample index
+    (`frontend.sv` line 459), the output reset of the tap RAM model, which
+    every instance ties low since the tap RAMs read through the output
+    register (`fb_ram.sv` line 23), a branch of the detector's slot-new
+    clear (`band_detector.sv` line 134) and the solver's empty-length branch
+    (`eigen_solver.sv` lines 645 and 646).
 13. **Interface rows.** Every row of the interface document's tables of
     where requests meet names its test, but several are covered in part
     (the document says which part). The detector's decision starts 391 core
-    clocks before the window boundary. THRESH_ON writes requested 395 and
-    394 clocks before a boundary pin the last clock that reaches it, and
+    clocks before the window boundary. `meet_config_decision_edge`
+    requests THRESH_ON writes 395 and 394 clocks before a boundary, the
+    last request clock that reaches that decision and the first that does
+    not, and checks which decision each reaches.
     NOISE_FLOOR reads show the new floor from 170 clocks after it.
     THRESH_OFF, FLOOR_RANK and FORCE_OFF are sampled in the same clock but
     are not tested at that limit.
 14. **Netlist smoke test only.** The synthesized netlist runs the smoke case
     only, with Yosys's models of the logic cells and our own models of
-    DP16KD, MULT18X18D and the clock and I/O primitives. It is not in CI
-    (about 8 minutes); `make release` runs it. The routed netlist is not simulated.
+    DP16KD, MULT18X18D and the clock and I/O primitives. It leaves out the
+    checks that read the covariance accumulator's internal probes (fresh
+    slots and shift), because the netlist has no such signals, so at the
+    netlist the accumulator is judged by the output samples alone. It is
+    not in CI (about 8 minutes); `make release` runs it. The routed netlist
+    is not simulated.
 15. **Primitive models.** The IDDRX2F, ODDRX2F, CLKDIVF, ECLKSYNCB,
     ECLKBRIDGECS, EHXPLLL, DELAYG, DP16KD and MULT18X18D models in
     `tb/ecp5` were written from the ECP5 documentation. Their internal
@@ -273,7 +304,10 @@ Each entry gives the figure, the cause and what was tried.
     cleared, as the specification's reset table states.
 19. **Out-of-context runs.** The unit runs of `runs/ooc-*.md` are from
     the commits each record names; the later changes to the units were
-    judged by the full-device runs only.
+    judged by the full-device runs only. The covariance accumulator with
+    forgetting (`runs/ooc-cov_accumulator-forgetting.md`) and the filter
+    banks with the tap RAMs' output register (`runs/ooc-tap-ram-register.md`)
+    were timed alone before release 2.0.
 20. **Icarus.** The band detector's unit testbench does not build in Icarus
     (variable lifetime); CI runs every unit testbench in Verilator.
 
