@@ -106,9 +106,9 @@ it. The README gives the commit and run of every result.
        figure is reported.
      - Reconstruction measurements of ``make perf``, at the input level
        the specification gives for the bar. With the near-perfect
-       reconstruction prototype bands two away reach 50.5 dB and three or
-       more away 49.0 dB, and the neighbour is at 31.3 dB
-       (``runs/perf-full.md``, cdff1e9)
+       reconstruction prototype bands two away reach 50.6 dB and three or
+       more away 49.3 dB, and the neighbour is at 31.3 dB
+       (``runs/perf-full.md``, release run of 70437b3)
    * - DR-9
      - A parallel projection tree needs 128 of the 156 multipliers.
      - high

@@ -840,8 +840,8 @@ Images two bands from a flagged band
   below the interferer, and so both ``Hr(2)`` and ``Hr(1)**2`` near that
   level. Design 2 is built for that figure and holds every image, and the
   alias with nothing flagged, at least 76.4 dB below the tone. The
-  full-size performance run of cdff1e9 at -26 dBFS measures 50.5 dB two
-  bands away and 49.0 dB three or more away. The output rounding floor of
+  full-size performance run of 70437b3 at -26 dBFS measures 50.6 dB two
+  bands away and 49.3 dB three or more away. The output rounding floor of
   51.0 dB takes most of that budget. The worst band three or more away is
   band 15, outside the carrier, where the noise alone sets the signal
   level. The band at DC (53.6 dB) is no longer worse than the rest, since

@@ -230,14 +230,15 @@ Each entry gives the figure, the cause and what was tried.
    a flagged one is 36.3 dB (release run's `make perf`).
 7. **Neighbour of a flagged band: 31.3 dB** (reported, DR-8), from the wide
    crossover of a 128-tap 2x-oversampled bank.
-8. **Wanted-signal loss inside a nulled band: 1.96 dB** (reported, DR-7).
+8. **Wanted-signal loss inside a nulled band: 1.95 dB** (reported, DR-7;
+   1.96 dB at release 1.0).
    No rank-one null on this panel meets 1 dB inside a nulled band at the
    worst geometry. The 1 dB bar holds over the carrier's full band.
 9. **Strong wanted signals.** With the floor on the median band, an
    interferer 30 dB above noise is no longer flagged automatically once the
    wanted signal is 20 dB (band edge) or 25 dB (band centre) above noise in
    its band: suppression is 0 dB there. Force-on still nulls such a band.
-   At 20 dB and band centre the suppression is 26.1 dB. DR-14 predicts the
+   At 20 dB and band centre the suppression is 26.0 dB (release run). DR-14 predicts the
    eigenvector tilt that limits these levels in any case.
 10. **Estimates exceeded.** Multipliers: 18 per filter bank (estimate 16),
     14 in the projection (12) and 8 in the detector (6). The antenna-to-band
