@@ -100,9 +100,9 @@ files them under ``<async>`` together with the output pins, so they only
 must not exceed that line. A missing file, an SDF line or ``Max delay``
 line that the script does not recognize, and a bit over its bound all fail
 the seed. Each of these was tried on copies of seed 1 of ceb1a8c. On seed 1
-of the release run (commit fe19a3b, ``make release``) a table with the SPI
-bundle held to 9 ns fails with 9.93 ns against 9.00 ns. A seed takes about
-12 s.
+of the release 2.0 run (commit 70437b3, ``make release``) a table with the
+SPI bundle held to 9 ns fails with 10.03 ns against 9.00 ns. A seed takes
+about 14 s.
 
 Bounds
 ~~~~~~
@@ -179,13 +179,13 @@ The other bounds come from the sequences around them:
 Routed figures
 ~~~~~~~~~~~~~~
 
-The table is commit fe19a3b, ``make release``, seed 1
-(``runs/pnr-06-release.md``), as printed by ``check_crossings.py --rst``.
+The table is commit 70437b3, ``make release``, seed 1
+(``runs/pnr-08-release-2.0.md``), as printed by ``check_crossings.py --rst``.
 Seeds 2, 3 and 4 of the same run pass as well, with their tightest margins
-at 6.06, 4.77 and 6.12 ns, all on the forwarded clock's reset. Bits counts
-the crossing's destination pins, or its RAM blocks for a block RAM. The
-skew column is filled for Gray and bundled crossings, and only the Gray
-buses have a skew bound.
+at 6.43, 8.80 and 7.06 ns, all on the forwarded clock's reset as on seed 1.
+Bits counts the crossing's destination pins, or its RAM blocks for a block
+RAM. The skew column is filled for Gray and bundled crossings, and only the
+Gray buses have a skew bound.
 
 .. list-table::
    :header-rows: 1
@@ -200,73 +200,73 @@ buses have a skew bound.
    * - rx A to core, write index
      - Gray index, two-flop synchronizer
      - 4
-     - 1.13
-     - 0.41
+     - 1.30
+     - 0.43
      - 10.85, skew 10.85
-     - 9.72
+     - 9.55
    * - rx A to core, lock, clock and error flags
      - level and toggles, two-flop synchronizer
      - 3
-     - 1.19
+     - 1.39
      - -
      - 10.85
-     - 9.66
+     - 9.46
    * - rx A to core, samples
      - elastic buffer in LUT RAM, slip window
      - 192
-     - 3.31
+     - 3.40
      - -
      - 260.42
-     - 257.11
+     - 257.02
    * - rx B to core, write index
      - Gray index, two-flop synchronizer
      - 4
-     - 1.13
-     - 0.41
+     - 1.12
+     - 0.42
      - 10.85, skew 10.85
-     - 9.72
+     - 9.73
    * - rx B to core, lock, clock and error flags
      - level and toggles, two-flop synchronizer
      - 3
-     - 1.34
+     - 1.31
      - -
      - 10.85
-     - 9.51
+     - 9.54
    * - rx B to core, samples
      - elastic buffer in LUT RAM, slip window
      - 192
-     - 3.04
+     - 3.94
      - -
      - 260.42
-     - 257.37
+     - 256.48
    * - core to rx A, relock
      - divider and domain reset inside the edge-clock stop
      - 3
-     - 2.53
+     - 2.63
      - -
      - 173.61
-     - 171.08
+     - 170.98
    * - core to rx A edge clock, relock
      - ECLKSYNCB stop
      - 1
-     - 4.29
+     - 3.24
      - -
      - 173.61
-     - 169.32
+     - 170.37
    * - core to rx B, relock
      - divider and domain reset inside the edge-clock stop
      - 3
-     - 2.26
+     - 2.33
      - -
      - 173.61
-     - 171.35
+     - 171.28
    * - core to rx B edge clock, relock
      - ECLKSYNCB stop
      - 1
-     - 4.00
+     - 3.72
      - -
      - 173.61
-     - 169.61
+     - 169.89
    * - core to eigen, covariance words
      - dual-clock FIFO, block RAM
      - 3
@@ -277,17 +277,17 @@ buses have a skew bound.
    * - core to eigen, FIFO write pointer
      - Gray pointer, two-flop synchronizer
      - 10
-     - 1.32
-     - 0.61
+     - 1.54
+     - 0.82
      - 16.28, skew 16.28
-     - 14.95
+     - 14.74
    * - eigen to core, FIFO read pointer
      - Gray pointer, two-flop synchronizer
      - 10
-     - 1.55
-     - 0.84
+     - 1.57
+     - 0.72
      - 10.85, skew 10.85
-     - 9.30
+     - 9.28
    * - eigen to core, vector store
      - double-buffered block RAM, bank handshake
      - 1
@@ -305,98 +305,98 @@ buses have a skew bound.
    * - eigen to core, set description
      - bundled with the request toggle
      - 99
-     - 6.05
-     - 5.12
+     - 6.00
+     - 5.07
      - 27.13
-     - 21.08
+     - 21.13
    * - core to eigen, bank release
      - toggle per bank, two-flop synchronizer
      - 2
-     - 1.30
+     - 1.32
      - -
      - 16.28
-     - 14.98
+     - 14.96
    * - eigen to core, eigen side alive
      - level, two-flop synchronizer
      - 1
-     - 1.55
+     - 1.08
      - -
      - 10.85
-     - 9.30
+     - 9.77
    * - core to eigen, eigen reset
      - reset synchronizer
      - 2
-     - 2.18
+     - 2.32
      - -
      - 16.28
-     - 14.10
+     - 13.96
    * - core to forwarded clock, reset
      - ODDRX2F reset, constant pattern
      - 1
-     - 2.69
+     - 2.37
      - -
      - 10.85
-     - 8.16
+     - 8.48
    * - SPI to core, request
      - toggle, two-flop synchronizer
      - 1
-     - 1.69
+     - 2.02
      - -
      - 10.85
-     - 9.16
+     - 8.83
    * - SPI to core, address and data
      - bundled with the request toggle
      - 1103
-     - 9.93
-     - 9.06
+     - 10.03
+     - 8.85
      - 21.70
-     - 11.78
+     - 11.68
    * - SPI to core, error word taken
      - toggle, two-flop synchronizer
      - 1
-     - 1.27
+     - 1.05
      - -
      - 10.85
-     - 9.58
+     - 9.80
    * - core to SPI, acknowledge
      - toggle, two-flop synchronizer
      - 1
-     - 1.09
+     - 1.39
      - -
      - 40.00
-     - 38.91
+     - 38.61
    * - core to SPI, read word
      - bundled with the acknowledge toggle
      - 33
-     - 2.06
-     - 1.03
+     - 2.05
+     - 0.89
      - 60.00
-     - 57.94
+     - 57.95
    * - trig_in
      - two-flop synchronizer
      - 1
-     - 5.77
+     - 6.96
      - -
      - -
      - -
    * - rst_n and PLL lock
      - reset synchronizers
      - 8
-     - 12.40
+     - 12.13
      - -
      - -
      - -
    * - spi_cs_n
      - asynchronous clear of the frame position and shift registers
      - 91
-     - 2.55
+     - 2.56
      - -
      - -
      - -
    * - spi_mosi
      - sampled on SCLK, interface timing
      - 5
-     - 1.78
+     - 2.26
      - -
      - -
      - -
@@ -404,7 +404,7 @@ buses have a skew bound.
 These are nextpnr's delays with no clock skew. Every fabric clock is global
 and nextpnr gives a global net no delay (see Hold), so the difference
 between the clock-tree delays of two domains is not in the figures. The
-smallest margin on any seed, 4.77 ns, covers it even if the two trees
+smallest margin on any seed, 6.43 ns, covers it even if the two trees
 differ by the full 2 ns spread of the clock network that the I/O timing
 document assumes.
 
@@ -484,7 +484,7 @@ Trellis documentation, Global Routing) and its database gives the
 quadrants, taps and spines of the LFE5U-85F (``globals.json``). Every
 clock net's ``ROUTING`` in nextpnr's netlist names these wires, so each
 clock pin can be traced back to its DCC. For example, on seed 1 of the
-release run a slice in tile X84/Y57 on ``clk_core`` is reached through
+release 2.0 run a slice in tile X84/Y57 on ``clk_core`` is reached through
 ``G_CLKO_RDCC1``, mid mux wire ``G_HPFW0100``, quadrant line ``G_LRPCLK5``,
 spine X77/Y70, the right branch of tap column 78 in row 57, and tile wire
 ``CLK0``.
@@ -535,11 +535,12 @@ nextpnr), which launches the receive data into the fabric, and the ODDRX2F
 data setup (0.103 ns against 0.100 ns). The ODDRX2F data hold is 0 ns in
 both.
 
-The results below are from commit fe19a3b, ``make release``, seeds 1 to 4
-(``runs/pnr-06-release.md``), read from the run's own folder. Endpoints
+The results below are from commit 70437b3, ``make release``, seeds 1 to 4
+(``runs/pnr-08-release-2.0.md``), read from the run's own folder. Endpoints
 are the same on every seed. The last two columns show which endpoints miss
-for two trial allowances. They come from ``check_hold.py --allowance 0.394`` and
-``--allowance 0.45`` and show where the figure matters, not a judgement.
+for two trial allowances. They come from ``check_hold.py --allowance 0.394``
+and ``--allowance 0.45`` on the same routed files and show where the figure
+matters, not a judgement.
 
 .. list-table::
    :header-rows: 1
@@ -547,53 +548,84 @@ for two trial allowances. They come from ``check_hold.py --allowance 0.394`` and
    * - Clock
      - Endpoints
      - Largest skew tolerated (ns), seeds 1 / 2 / 3 / 4
+     - Limited by
      - Missed at 0.394 ns
      - Missed at 0.45 ns
    * - ``clk_core``
-     - 82,455
-     - 0.228 / 0.363 / 0.228 / 0.228
-     - 7 / 3 / 4 / 4
-     - 2,902 / 2,630 / 2,623 / 2,598
+     - 85,303
+     - 0.363 / 0.228 / 0.228 / 0.228
+     - block RAM inputs, same spine
+     - 2 / 9 / 4 / 3
+     - 2,962 / 2,952 / 2,996 / 2,981
    * - ``clk_eigen``
      - 6,175
-     - 0.228 / 0.394 / 0.394 / 0.394
-     - 1 / 0 / 0 / 0
-     - 79 / 106 / 101 / 143
+     - 0.394 on every seed
+     - one tile
+     - 0
+     - 112 / 131 / 118 / 123
    * - ``clk_rx_a``
      - 2,355
      - 0.394 on every seed
+     - one tile
      - 0
-     - 44 / 60 / 46 / 55
+     - 55 / 59 / 53 / 59
    * - ``clk_rx_b``
      - 2,355
      - 0.394 on every seed
+     - one tile
      - 0
-     - 66 / 60 / 61 / 57
+     - 53 / 53 / 67 / 62
    * - ``spi_sclk``
      - 277
      - 0.394 on every seed
+     - one tile
      - 0
-     - 27 / 26 / 25 / 23
+     - 23 / 24 / 27 / 29
 
 With an allowance of 0.228 ns or less every clock meets hold on every
-seed. Between 0.228 and 0.394 ns only a few block RAM inputs miss, on
-``clk_core`` on every seed and on ``clk_eigen`` on seed 1. The endpoints
-that miss fall into two groups:
+seed. Between 0.228 and 0.394 ns only a few block RAM inputs of
+``clk_core`` miss, from 0.228 ns on seeds 2, 3 and 4 and from 0.363 ns on
+seed 1. The endpoints that miss fall into two groups:
 
 - a register in the logic row next to a block RAM row driving a RAM input
   with 77 ps of routing. The two clock pins sit on different branches of
-  one spine. The write data pins have 0.228 ns of hold against a
-  clock-to-Q of 0.379 ns, which leaves 0.228 ns (for example
-  ``covariance.g_lane[5].lane.write_data7`` into ``bank.0.1`` DIB9 on seed
-  1 of ``clk_core``, and the register in front of ``solver.a_mem0`` DIB0
-  on seed 1 of ``clk_eigen``). The address pins leave 0.363 ns and more.
-  These are the first to miss, three to eight per seed, in the covariance
-  lanes, the analysis and synthesis tap memories, the antenna-to-band
-  corner turn and the solver;
+  one spine. A write data pin needs 0.228 ns of hold against the
+  register's 0.379 ns clock-to-Q and the 77 ps, which leaves 0.228 ns, and
+  an address pin needs 0.093 ns and leaves 0.363 ns. These are the first
+  to miss, two to nine per seed at 0.394 ns, in the covariance lanes, the
+  analysis banks' window-tap RAMs and FFT input buffers, the detector's
+  energy memory and the synthesis tap memories. The endpoints that set the
+  ``clk_core`` figure are:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Seed
+       - Tolerated (ns)
+       - Limiting endpoint
+     * - 1
+       - 0.363
+       - ``covariance.g_lane[4].lane.bank_addr2`` into ``bank.0.0`` ADB6,
+         and equally ``analysis_b.window.address_delay[0]`` into the
+         window-tap RAM of ``g_group[0].g_lane[2]`` ADB12
+     * - 2
+       - 0.228
+       - ``detector.e_new`` into ``detector.energy.g_block[2]`` DIB5
+     * - 3
+       - 0.228
+       - ``synthesis_a.write_lower`` into the overlap-add tap RAM of
+         ``g_group[0].g_lane[2]`` DIB7
+     * - 4
+       - 0.228
+       - ``covariance.g_lane[2].lane.write_data8`` into ``bank.0.0`` DIB1
+
 - direct transfers from a register to the M input of a register in the
   same tile (shift registers, synchronizer stages and pipeline copies),
-  from 0.394 ns up. Several hundred per clock miss as soon as the
-  allowance passes 0.394 ns.
+  from 0.394 ns up. They set the figure of every other clock on every
+  seed: the solver's pipeline copies on ``clk_eigen``, the receivers' bit
+  history on ``clk_rx_a`` and ``clk_rx_b``, and the SPI shift registers on
+  ``spi_sclk``. Most endpoints that miss at 0.45 ns are of this kind, for
+  example 2,457 to 2,554 of those of ``clk_core``.
 
 The 36 ODDRX2F data inputs fed from the core are far from both groups
 (below).
@@ -606,8 +638,9 @@ routes carry only nextpnr's fixed placeholder delays in the SDF (zero from
 each edge-clock buffer to every I/O cell, see the link I/O document), and
 the ECLKSYNCB, CLKDIVF and ECLKBRIDGECS have no cell delay at all. The
 table gives each relation, its figure and where the figure comes from.
-Setup and hold of the ODDRX2F data are from the release run (commit
-fe19a3b, ``make release``, seeds 1 / 2 / 3 / 4, ``runs/pnr-06-release.md``).
+Setup and hold of the ODDRX2F data are from the release 2.0 run (commit
+70437b3, ``make release``, seeds 1 / 2 / 3 / 4,
+``runs/pnr-08-release-2.0.md``).
 
 .. list-table::
    :header-rows: 1
@@ -617,8 +650,8 @@ fe19a3b, ``make release``, seeds 1 / 2 / 3 / 4, ``runs/pnr-06-release.md``).
      - Hold
      - Source
    * - core register to ODDRX2F data (``TXDATA``), both on ``clk_core``
-     - 6.824 / 6.057 / 6.554 / 6.403 ns slack
-     - 2.358 / 2.275 / 2.035 / 2.347 ns zero-skew slack, less the
+     - 7.187 / 5.787 / 5.898 / 6.233 ns slack
+     - 1.687 / 2.335 / 1.979 / 1.481 ns zero-skew slack, less the
        allowance
      - routed delays from the SDF, cell figures 0.103 ns setup and 0 ns
        hold (Trellis database, grade 7, ODDRX2F)
@@ -652,9 +685,9 @@ Because the phase between an edge clock and its divided clock cannot be
 computed, the check verifies the structure that the gearing relies on
 instead. Every ODDRX2F and IDDRX2F must take its ECLK from an ECLKSYNCB,
 and its SCLK through a DCC from the CLKDIVF on that same edge clock. On
-every seed of the release run this holds for all 20 cells: nine data ODDRX2F on ``tx_sync`` and
-``tx_divider``, the forwarded clock's ODDRX2F on ``tx90_sync`` and
-``tx90_divider``, and five IDDRX2F per card.
+every seed of the release 2.0 run this holds for all 20 cells: nine data
+ODDRX2F on ``tx_sync`` and ``tx_divider``, the forwarded clock's ODDRX2F on
+``tx90_sync`` and ``tx90_divider``, and five IDDRX2F per card.
 
 Not judged
 ~~~~~~~~~~
@@ -675,9 +708,10 @@ What the check does
 ``check_hold.py --allowance NS [--runs DIR] SEED...`` reads each seed's
 ``routed.json``, ``routed.sdf``, ``report.json`` and ``endpoints.md`` once,
 three seeds at a time. It reports for each clock the endpoints checked, the
-worst slack without and with the allowance, and the failing endpoints
-grouped by unit with the worst path of each group and how the two clock
-pins are related (same tile, branch, spine or quadrant). A seed fails on a
+worst slack without and with the allowance, the three endpoints with the
+least slack, and the failing endpoints grouped by unit with the worst path
+of each group and how the two clock pins are related (same tile, branch,
+spine or quadrant). A seed fails on a
 missed endpoint, a missing or unreadable file, a clock pin whose route
 cannot be traced to its DCC, a wire of a clock route that is not on the
 primary network, an endpoint count per clock that differs from
@@ -689,9 +723,9 @@ ceb1a8c with one branch driver of ``clk_core`` cut from the route, with one
 slice clock fed from a general routing wire, with one endpoint count
 changed, without the SDF, and with a database that had a global class
 added, and failed on each.
-On the release run an allowance of 0.229 ns fails on ``clk_core`` on
-seeds 1, 3 and 4 and on ``clk_eigen`` on seed 1, while seed 2, whose
-tightest endpoint tolerates 0.363 ns, passes.
+On the release 2.0 run an allowance of 0.229 ns fails on ``clk_core`` on
+seeds 2, 3 and 4, while seed 1, whose tightest endpoint tolerates
+0.363 ns, passes.
 
 What nextpnr checks
 ~~~~~~~~~~~~~~~~~~~

@@ -73,16 +73,16 @@ Regions
      - 84, at 28 columns from 58 to 119
    * - spi
      - 44 to 76, rows 0 to 12 only
-     - SPI port
+     - SPI port, with the MISO register and its output enable
      - none
      - 14, at 14 columns from 44 to 74, all in row 10
 
 Use on the committed seed
 -------------------------
 
-On commit fe19a3b, ``make release``, seed 1 (``runs/pnr-06-release.md``),
-``scripts/floorplan_use.py`` counts the cells of each region's own units
-against the sites the region holds:
+On commit 70437b3, ``make release``, seed 1
+(``runs/pnr-08-release-2.0.md``), ``scripts/floorplan_use.py`` counts the
+cells of each region's own units against the sites the region holds:
 
 .. list-table::
    :header-rows: 1
@@ -93,23 +93,23 @@ against the sites the region holds:
      - DP16KD
      - MULT18X18D
    * - left
-     - 16,418 of 48,280
-     - 19,289 of 48,280
+     - 19,810 of 48,280
+     - 21,726 of 48,280
      - 71 of 120
      - 68 of 90
    * - centre
-     - 10,946 of 41,480
+     - 10,964 of 41,480
      - 7,419 of 41,480
      - 10 of 104
      - 22 of 78
    * - right
-     - 8,164 of 46,920
-     - 9,935 of 46,920
+     - 8,173 of 46,920
+     - 10,015 of 46,920
      - 22 of 112
      - 36 of 84
    * - spi
-     - 269 of 2,640
-     - 158 of 2,640
+     - 88 of 2,640
+     - 159 of 2,640
      - none
      - 0 of 14
 
@@ -125,25 +125,25 @@ region are shared. Counting every cell that sits there:
      - DP16KD
      - MULT18X18D
    * - left
-     - 51%
-     - 54%
-     - 81%
-     - 82%
-   * - centre
-     - 59%
+     - 57%
      - 58%
-     - 79%
-     - 78%
+     - 73%
+     - 81%
+   * - centre
+     - 63%
+     - 62%
+     - 83%
+     - 82%
    * - right
-     - 50%
-     - 49%
-     - 64%
-     - 76%
+     - 51%
+     - 51%
+     - 72%
+     - 80%
    * - spi
      - 54%
-     - 64%
+     - 59%
      - none
-     - 7%
+     - 21%
 
 The units without a region settled here:
 
@@ -155,29 +155,30 @@ The units without a region settled here:
      - Rows (median)
      - Block RAM
    * - capture buffer
-     - 45 to 100 (72)
-     - 12 to 92 (39)
+     - 39 to 107 (75)
+     - 17 to 91 (47)
      - 43
    * - register file
-     - 15 to 78 (45)
-     - 2 to 23 (8)
+     - 23 to 65 (38)
+     - 3 to 31 (11)
      - 0
 
 The register file settled at the top of the die next to the SPI port, so
 the SPI request bundle between them is short (see the clock and reset plan,
-Crossings). The SPI port itself sits in columns 39 to 67 and rows 4 to 16,
-and the I/O timing document gives what its MISO path costs.
+Crossings). The SPI port itself sits in columns 41 to 56 and rows 4 to 17.
+The MISO register is at X50/Y7 and its output enable LUT at X56/Y2, both
+inside the spi region (on seeds 2, 3 and 4 the register is at X53/Y9,
+X55/Y8 and X55/Y7 and the LUT at X57/Y2, X56/Y2 and X56/Y2). The I/O
+timing document gives what the MISO path costs.
 
-Not every constrained cell sits inside its region. One LUT of the eigen
-crossing sits at column 34, two columns left of the centre region, in a
-slice with covariance cells. 21 LUTs whose names start with ``spi.`` sit
-just outside the spi region, in columns 39 to 50 and rows 7 to 16. Yosys
-named them after the port's ``req_write`` net, but they are the register
-file's address decode and read multiplexer. 19 of them share a slice with
-cells of the register file, the detector or the top level, which have no
-region or another one, so we take them to have been placed with the
-slices they were packed into. The other two share a slice only with each
-other, and we have not found why they sit outside.
+Every constrained cell of the left, centre and right regions sits inside
+its region. 14 LUTs whose names start with ``spi.`` sit just outside the
+spi region, in columns 41 to 50 and rows 13 to 17. Yosys named them after
+the port's ``req_write`` net, but they are the register file's address
+decode and read multiplexer. Each of them shares a slice with cells of the
+register file, the detector, the capture buffer or the top level, which
+have no region or another one, so we take them to have been placed with
+the slices they were packed into.
 
 To repeat the count on another routed design (it asks nextpnr-ecp5 for the
 device's sites, so the tool must be installed):
@@ -197,21 +198,26 @@ across the die have their own pipeline registers. The eigen solver shares
 the centre.
 
 The column values were set by hand when the regions were introduced, and
-no run record derives them. The committed run shows that the left region
-is the one that matters. It carries the front end, both analysis banks,
-the detector and the covariance accumulator, whose 68 multipliers fill 82%
-of the region's multiplier sites once the centre units in the overlap are
-counted. Its block RAM is 81% used. The centre and right regions have room
-to spare. The overlaps (columns 36 to 72 between left and centre, 56 to 96
+no run record derives them. The left region carries the most logic of its
+own: the front end, both analysis banks, the detector and the covariance
+accumulator, with 19,810 LUT4 and 68 multipliers. With the forgetting
+logic the covariance accumulator alone has 8,094 LUT4, and the region's
+LUT4 sites are 57% used against 51% in release 1.0. Its multiplier sites
+are 81% used once the centre units in the overlap are counted. The centre
+region is now as full, with 83% of its block RAM and 82% of its
+multipliers in use, but its own units take only 10 of those block RAMs and
+22 of the multipliers. The capture buffer has 40 block RAMs there, and the
+left and right units in the overlaps take the rest. No region is short of
+sites. The overlaps (columns 36 to 72 between left and centre, 56 to 96
 between centre and right) are there so that a unit near a boundary can use
 block RAM and multiplier sites on both sides of it.
 
 The spi region spans the columns of the port's pins (56 to 65 in row 0)
 with room on either side, and its ten logic rows hold 2,640 LUT4 sites,
-about ten times what the port uses. It overlaps the top of the other three
-regions, and their units and the port together fill about half of it. Before it existed the port
-followed the register file down to rows 66 to 81 (ceb1a8c,
-``runs/pnr-05-closed.md``).
+far more than the 88 LUT4 and 159 FF of the port. It overlaps the top of
+the other three regions, and their units and the port together fill about
+half of it. Before it existed the port followed the register file down to
+rows 66 to 81 (ceb1a8c, ``runs/pnr-05-closed.md``).
 
 Before these runs, three other floorplans were placed (seed 1, placement
 only) with the netlist of the parent of 3b70a31, in which the smaller units
@@ -241,18 +247,22 @@ had just been merged:
    * - the three regions and the spi region, routed, on fe19a3b
      - every clock met on all four seeds
      - ``runs/pnr-06-release.md``
+   * - the same with the MISO register and its enable held in the spi
+       region, routed, on 70437b3
+     - every clock met on all four seeds
+     - ``runs/pnr-08-release-2.0.md``
 
 The three regions stayed, and the failing paths were fixed in the RTL
 instead. Within a region the static placer spreads each unit over the
-whole area, as ``runs/pnr-03-endpoints.md`` found. On seed 1 of fe19a3b
+whole area, as ``runs/pnr-03-endpoints.md`` found. On seed 1 of 70437b3
 the two analysis banks still cover columns 2 to 72 and rows 8 to 93
 between them and interleave.
 
 Placement
 ---------
 
-.. image:: ../runs/pnr-06-placement-seed1.png
-   :alt: Placement of fe19a3b, seed 1, one colour per unit
+.. image:: ../runs/pnr-08-placement-seed1.png
+   :alt: Placement of 70437b3, seed 1, one colour per unit
 
 Column 0 is on the left and row 0 at the top, four pixels a tile
 (``scripts/placement_png.py``). The colours are: front end red, analysis

@@ -7,8 +7,8 @@ reference into the PLL, and the control pins ``rst_n``, ``trig_in`` and
 ``irq_n``. All of them are LVCMOS33 on the top and bottom banks. This
 document gives their timing at the pins.
 
-Every routed figure comes from commit fe19a3b, ``make release``, seed 1
-(``runs/pnr-06-release.md``) unless a table names another seed, and was
+Every routed figure comes from commit 70437b3, ``make release``, seed 1
+(``runs/pnr-08-release-2.0.md``) unless a table names another seed, and was
 read with ``scripts/io_delays.py``, which walks nextpnr's SDF from each pin
 to the registers behind it and prints the Trellis database's buffer delays
 beside it:
@@ -81,12 +81,14 @@ register and the enable LUT after the top-level nets ``miso`` and
 ``miso_oe`` rather than after the port, so the pre-place script holds them
 in the region by those net names, and stops if either name is missing.
 
-The figures below come from the release run, in which neither cell was
-constrained. The placer still put the register beside the rest of the port
-on every seed (X54/Y8 on seed 1, columns 53 to 59 and rows 6 to 11 over
-the four seeds). The constraint can only keep it in that area, but the
-register-to-pin, SCLK-to-register and cs_n-to-enable rows and the seed
-table are to be measured again on a routed run that has it.
+On seed 1 the MISO register sits at X50/Y7 and the enable LUT at X56/Y2,
+both inside the region. On seeds 2, 3 and 4 the register is at X53/Y9,
+X55/Y8 and X55/Y7 and the LUT at X57/Y2, X56/Y2 and X56/Y2. Holding them
+there keeps them near the pins but does not shorten the path. From the
+register's clock pin to the MISO pin it takes 1.43 to 1.88 ns over the
+four seeds, against 1.67 to 1.94 ns in release 1.0, where neither cell was
+constrained and the placer still put the register beside the rest of the
+port.
 
 .. list-table::
    :header-rows: 1
@@ -100,17 +102,17 @@ table are to be measured again on a routed run that has it.
      - 2.206 to 4.305
    * - SCLK edge at the MISO register to the MISO pin (clock to output and
        route)
-     - 1.323 to 1.671
-     - 3.226 to 4.104
+     - 1.508 to 1.884
+     - 3.411 to 4.317
    * - MOSI pin to its five registers, setup 0, hold 0.268
-     - 1.115 to 1.784
-     - 2.071 to 2.839
+     - 0.886 to 2.259
+     - 1.842 to 3.314
    * - cs_n pin to the clear of 91 registers, recovery 0.356 included
-     - 0.920 to 2.548
-     - 1.876 to 3.603
+     - 0.793 to 2.556
+     - 1.749 to 3.611
    * - cs_n pin to the MISO output enable
-     - 1.946 to 2.524
-     - 5.060 to 6.362
+     - 1.819 to 2.223
+     - 4.933 to 6.061
 
 In mode 0 the nuller changes MISO on the falling edge and the master
 samples it on the next rising edge, half a period later. That path sets
@@ -128,14 +130,14 @@ the speed of the port:
    * - SCLK pin to the MISO register
      - -4.305
    * - MISO register to the MISO pin
-     - -4.104
+     - -4.317
    * - MISO flight back
      - -1.000
    * - Left for the master's setup
-     - 9.591
+     - 9.378
 
-So the port needs 10.409 ns plus the master's setup in half a period, and
-the highest SCLK is 1 / (2 x (10.409 ns + setup)):
+So the port needs 10.622 ns plus the master's setup in half a period, and
+the highest SCLK is 1 / (2 x (10.622 ns + setup)):
 
 .. list-table::
    :header-rows: 1
@@ -143,47 +145,47 @@ the highest SCLK is 1 / (2 x (10.409 ns + setup)):
    * - Master's MISO setup
      - Highest SCLK
    * - 2 ns
-     - 40.3 MHz
+     - 39.6 MHz
    * - 5 ns
-     - 32.4 MHz
+     - 32.0 MHz
    * - 10 ns
-     - 24.5 MHz
+     - 24.2 MHz
 
 The route from the MISO register to its pin changes with the placement by
-0.27 ns over the four seeds of the same run:
+0.46 ns over the four seeds of the same run:
 
 .. list-table::
    :header-rows: 1
 
-   * - Seed of fe19a3b
+   * - Seed of 70437b3
      - MISO register to pin, routed
      - Left for the master's setup at 25 MHz
      - Highest SCLK for a 5 ns setup
    * - 1 (committed)
-     - 1.671
-     - 9.591
-     - 32.4 MHz
+     - 1.884
+     - 9.378
+     - 32.0 MHz
    * - 2
-     - 1.833
-     - 9.429
+     - 1.824
+     - 9.438
      - 32.1 MHz
    * - 3
-     - 1.798
-     - 9.464
+     - 1.795
+     - 9.467
      - 32.2 MHz
    * - 4
-     - 1.938
-     - 9.324
-     - 31.9 MHz
+     - 1.426
+     - 9.836
+     - 33.0 MHz
 
 The budget closes at the specified 25 MHz for a master whose MISO setup is
-up to 9.59 ns on the committed seed (9.32 ns on seed 4). A 5 ns master has
-4.6 ns of margin there and could run SCLK up to 32.4 MHz, while a master
-with a 10 ns setup, or a board with longer flight times, must run SCLK
-slightly slower. Without our assumed network and board figures the port
-would reach 48.0 MHz with a 5 ns setup. The earliest MISO change is 6.4 ns
-after the falling edge at the master, 26.4 ns after the edge it sampled,
-so the master's hold is never at risk.
+up to 9.38 ns on the committed seed, the tightest of the four (9.84 ns on
+seed 4). A 5 ns master has 4.4 ns of margin there and could run SCLK up to
+32.0 MHz, while a master with a 10 ns setup, or a board with longer flight
+times, must run SCLK slightly slower. Without our assumed network and
+board figures the port would reach 47.1 MHz with a 5 ns setup. The
+earliest MISO change is 6.6 ns after the falling edge at the master,
+26.6 ns after the edge it sampled, so the master's hold is never at risk.
 
 MOSI and cs_n are captured by the nuller, so their requirement is stated
 at our pins against the rising SCLK edge there. Setup is the latest data
@@ -198,36 +200,36 @@ earliest data path, plus the register's hold.
      - Available at 25 MHz
      - Margin
    * - MOSI setup before rising SCLK
-     - 0.633
+     - 1.108
      - 15.0 (half a period less the master's 5 ns)
-     - 14.4
+     - 13.9
    * - MOSI hold after rising SCLK
-     - 2.502
+     - 2.731
      - 20.0 (the master changes MOSI on its falling edge)
-     - 17.5
+     - 17.3
    * - cs_n low before the first rising SCLK
-     - 1.397
+     - 1.405
      - 20 (interface specification)
      - 18.6
    * - cs_n high after the last falling SCLK
-     - 2.429
+     - 2.556
      - 20 (interface specification)
-     - 17.6
+     - 17.4
 
 Because the port sits next to its pins, the data paths are shorter than the
 assumed clock network, so MOSI and cs_n need a little hold after the SCLK
 edge. Half a period covers it many times over. MOSI alone would allow
-1 / (2 x (0.633 + 5)) ns, 88.8 MHz. The SPI logic itself reaches 116.4 MHz
-(nextpnr's figure for ``spi_sclk``, a 4.30 ns path between opposite
+1 / (2 x (1.108 + 5)) ns, 81.9 MHz. The SPI logic itself reaches 111.1 MHz
+(nextpnr's figure for ``spi_sclk``, a 4.50 ns path between opposite
 edges). The eight turnaround clocks of a read must also cover the core's
 answer, so the interface specification keeps the port at 25 MHz even where
 the pins would allow more.
 
-MISO is driven 5.1 to 6.4 ns after cs_n falls and released as long after
+MISO is driven 4.9 to 6.1 ns after cs_n falls and released as long after
 cs_n rises. Another device sharing MISO must not drive it sooner.
 
 The MISO register could also move into the PIO's output register on the
-falling edge, which would save most of the remaining 1.3 ns of route. The
+falling edge, which would save most of the remaining 1.4 ns of route. The
 budget closes at 25 MHz without it, so it is not in the design.
 
 Reference clock and PLL
@@ -278,9 +280,9 @@ What the design needs from the PLL:
        reference whose jitter exceeds the PLL's input tolerance would
        show up as full resets.
    * - Period jitter of ``clk_core``
-     - below 0.33 ns
-     - the worst routed core slack on seed 1 is 0.327 ns, and nextpnr
-       applies no jitter. The eigen clock has 2.43 ns.
+     - below 1.6 ns
+     - the worst routed core slack on seed 1 is 1.599 ns, and nextpnr
+       applies no jitter. The eigen clock has 4.57 ns.
    * - Jitter between CLKOP and CLKOS
      - within 0.05 ns a side
      - the transmit budget's assumed jitter term. Both outputs come from
@@ -307,11 +309,11 @@ All three are asynchronous to every clock of the nuller.
      - clears the eight reset-synchronizer flops of the core, eigen and
        both receive domains asynchronously. Each domain releases through
        two flops of its own clock.
-     - 5.906 to 12.398, recovery included
+     - 4.936 to 12.127, recovery included
      - low at least 100 ns
    * - ``trig_in`` (AA23)
      - two flops on ``clk_core``, then a rising-edge detector
-     - 4.815 to 5.768
+     - 5.811 to 6.960
      - high at least two core clocks (21.7 ns), low at least two core
        clocks before the next trigger
    * - ``irq_n`` (B10)
@@ -319,7 +321,7 @@ All three are asynchronous to every clock of the nuller.
        one ``clk_core`` register (``irq`` in the register file), set one
        core clock after any IRQ_STATUS bit and its IRQ_ENABLE bit are both
        set
-     - 1.949 to 2.376 from the register to the enable, plus 2.158 to 2.783
+     - 3.318 to 4.116 from the register to the enable, plus 2.158 to 2.783
        for the enable buffer
      - low until every enabled status bit is cleared
 
@@ -327,7 +329,7 @@ All three are asynchronous to every clock of the nuller.
 synchronizer's clear holds that domain in reset for two of its own clocks
 after the pulse ends. We ask for 100 ns so that no pulse can be lost on its
 way to one domain and not another. The paths to the eight flops differ by
-6.5 ns, and the device's minimum clear pulse was not available. After
+7.2 ns, and the device's minimum clear pulse was not available. After
 ``rst_n`` rises the domains leave reset in this order:
 
 .. list-table::
@@ -350,12 +352,12 @@ period (10.85 ns) plus the flop's setup and hold window can be missed. Two
 core clocks high and two low guarantee one sample of each. The trigger is
 taken three core clocks after the pin, and only while a capture is armed.
 
-``irq_n`` goes low within two core clocks of an enabled event plus 5.2 ns
+``irq_n`` goes low within two core clocks of an enabled event plus 6.9 ns
 and the clock network. After a write that clears the last enabled bit
 (IRQ_STATUS or IRQ_ENABLE), the pin is released four to six core clocks
 after the 32nd rising SCLK edge of the data word (request synchronizer,
 registered commit, status register, interrupt register) plus the same
-5.2 ns, at most about 73 ns with the assumed clock network. The board's
+6.9 ns, at most about 75 ns with the assumed clock network. The board's
 pull-up then takes the pin high at its own rate, so a master that reads
 ``irq_n`` again right after the clear must allow for both.
 

@@ -229,8 +229,9 @@ setup and of hold. A grade 7 figure above the technical note's 0.32 ns takes
 margin one for one.
 
 The routed design agrees with the structure the budget assumes. In commit
-fe19a3b, ``make release``, seed 1 (``runs/pnr-06-release.md``),
-``scripts/io_delays.py`` reads these from the routed netlist and SDF:
+70437b3, ``make release``, seed 1 (``runs/pnr-08-release-2.0.md``),
+``scripts/io_delays.py`` reads these from the routed netlist and SDF, and
+seeds 2, 3 and 4 give the same:
 
 .. list-table::
    :header-rows: 1
@@ -468,9 +469,9 @@ ideal clock edge therefore sits 1.356 ns after the data edge before it and
 1.356 ns before the one after it, and every term below takes from both
 sides.
 
-In the routed design of commit fe19a3b, ``make release``, seed 1
-(``runs/pnr-06-release.md``), the placement is as ``scripts/io_delays.py``
-reads it from the routed netlist:
+In the routed design of commit 70437b3, ``make release``, seed 1
+(``runs/pnr-08-release-2.0.md``), the placement is as
+``scripts/io_delays.py`` reads it from the routed netlist:
 
 .. list-table::
    :header-rows: 1
