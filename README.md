@@ -129,7 +129,7 @@ Figures come from the run and commit named beside them. "Release run" is
 | Hold, nextpnr | no violation | none printed on any seed, with the global clocks taken as skew free | yes | release run, 70437b3 |
 | Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated on `clk_core` 0.363 ns on seed 1 and 0.228 ns on seeds 2 to 4 (1.0: 0.228, 0.363, 0.228, 0.228), 0.394 ns on `clk_eigen` on every seed (1.0: 0.228 to 0.394), 0.394 ns on the receive and SPI clocks | not judged | release run, 70437b3 |
 | Clock crossings | every bit synchronized and bounded in the routed delays | 1,780 bits in 29 crossings, every bit at its synchronizer or bundled register and within its bound on all four seeds; tightest margin 6.43 ns (seed 2; 1.0: 4.77 ns, seed 3) | yes | release run, 70437b3 |
-| External interfaces | a timing budget for each, assumed figures marked | receive and transmit links, SPI port, reference clock, reset, trigger and interrupt pins; MISO figures in the I/O timing document | yes, on marked assumptions | `doc/link_io.rst`, `doc/io_timing.rst` from the release run's seed 1 |
+| External interfaces | a timing budget for each, assumed figures marked | receive and transmit links, SPI port, reference clock, reset, trigger and interrupt pins; at 25 MHz MISO leaves 9.38 ns for the master's setup on seed 1 (9.84 ns on seed 4), so a 5 ns master has 4.4 ns of margin (1.0: 9.59 ns, 4.6 ns) | yes, on marked assumptions | `doc/link_io.rst`, `doc/io_timing.rst` from the release run's seed 1 |
 | Every unit alone, out of context | about 123 MHz (eigen solver about 82 MHz) | every unit meets on seeds 1 to 3; the covariance accumulator with forgetting 145.90, 146.43 and 149.95 MHz | yes | `runs/ooc-*.md`, 9d2962f, 92cad79, ceb1a8c, 31db816 and e3dd8e8 |
 | Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,400.224 to 2,400.699 core clocks at the pins in the full-length run, unchanged across its relock (2,400.4540 and 2,400.3120 core clocks with the wander taken out, before and after) | yes | release run, 70437b3 |
 | RTL bit exact with the model | every output sample | 43 top-level tests bit exact at the pins in CI (1.0: 37) and all 52 in the coverage build (1.0: 46), 14 unit testbenches (1.0: 13), 61,417 words of the full-length run | yes | release run, 70437b3 |
@@ -203,9 +203,12 @@ Each entry gives the figure, the cause and what was tried.
    `clk_tx90`; those relations are budgeted from the Trellis database's
    primitive figures. The SPI budget rests on the
    assumed clock network (up to 3.0 ns) and board flight times; without
-   them the port would reach
-   48.0 MHz instead of 32.4 MHz for a 5 ns master. The MISO register and its output
-   enable are held in the `spi` region by the floorplan script.
+   them the port would reach 47.1 MHz instead of 32.0 MHz for a 5 ns
+   master (release run, seed 1). The MISO register and its output enable
+   are held in the `spi` region by the floorplan script, but that did not
+   shorten the register-to-pin route: 1.884 ns on seed 1 against 1.671 ns
+   at release 1.0, so at 25 MHz a 5 ns master now has 4.4 ns of margin
+   instead of 4.6 ns.
 4. **The prototype's design search is not reproducible across
    floating-point environments.** `scripts/gen_prototype.py --search` (40
    random starts, BFGS and 1,000 reweighted Levenberg-Marquardt steps with
