@@ -153,7 +153,7 @@ Figures come from the run and commit named beside them. "Release run" is
 | Four-state run (Icarus) | no X or Z on a control output after reset | none on 80 control signals of the top level, 90 unit signals and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, 70437b3; failure in `runs/release-2.0.md`, 1571828 |
 | Planted faults | every one caught | 10 of 10 (1.0: 6 of 6), one more row recorded as equivalent | yes | release run, 70437b3 |
 | Resources | the device | 44,962 of 83,640 logic cells (TRELLIS_COMB, 53%), 44,529 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D (1.0: 41,357 cells, 42,004 FF) | yes | release run, seed 1, 70437b3 |
-| CI time | about 20 minutes | 6 min 50 s from a clean clone with an empty HOME (1.0: 5 min 32 s) | yes | `.ci/run`, 1571828 |
+| CI time | about 20 minutes | 6 min 50 s from a clean clone of d73a6f3 with an empty HOME, 376 model tests, 14 unit testbenches, 43 top-level tests and 10 planted faults (1.0: 5 min 32 s); the same `.ci/run` on eee4faf also passed with only the system Python 3.13 on PATH, which refuses pip (8 min 8 s, alongside another run) | yes | `.ci/run`, d73a6f3 |
 
 ## Known issues
 
