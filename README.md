@@ -83,7 +83,10 @@ records, the documents' routed figures, the README and an update of the
 four-state run's bad-copy patch (a test input, `tests/cases/`); RTL,
 constraints, model and flow are those of 70437b3. Every check passed except
 the hold judgement, which has no skew figure to judge against, so the
-target ended with exit status 2.
+target ended with exit status 2. The same `make release` on a clean clone
+of 03746bf, whose commits since 70437b3 change documents, run records and
+`.ci/run` only, gave every figure again unchanged (`runs/release-2.0.md`,
+"Repeat on the final commit").
 
 Since release 1.0 the covariance accumulator forgets exponentially instead
 of summing each window (FORGET_SHIFT, default 9, a time constant of 512
@@ -351,5 +354,8 @@ Each entry gives the figure, the cause and what was tried.
 
 Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus Verilog 13 and Python 3.11 with NumPy, as installed on the build
-machine. `.ci/run` installs pytest and NumPy from PyPI and falls back to
-Debian's packages for any tool that is missing.
+machine. `.ci/run` installs pytest and NumPy from PyPI (with
+`--break-system-packages` where the Python on PATH is the system's, which
+refuses pip, and from Debian's packages if that fails too), stops with a
+message if the Python still lacks them, and installs from Debian's packages
+any tool that is missing.

@@ -146,3 +146,30 @@ testbench writes AB_OFFSET:
 
 The register file of 1571828 is that of 70437b3, and the same run on the
 committed file passes in the release run.
+
+## Repeat on the final commit
+
+Commits after 70437b3 change only documents, run records, the four-state
+run's bad-copy patch and `.ci/run` (no RTL, model, test, script or
+constraint file). To have every release check on the final commit as well,
+`make release -j2` ran again on a clean clone of 03746bf with an empty
+`build/` on this machine (a different machine from the first run). It
+started at 22:22:32 UTC and ended at 23:19:08 UTC (57 min) with exit
+status 2, again only because `make pnr` reports hold as not judged. The
+other checks ended about 25 minutes in; the four seeds routed in 3,082,
+2,532, 2,981 and 2,546 s.
+
+Every figure of the tables above came out the same: 376 model tests, 14 of
+14 unit testbenches, 43 of 43 top-level tests, the four-state run, 10 of 10
+planted faults caught, `make perf` with every bar met and a
+`runs/perf-full.md` that differs from the committed one only in its commit
+line and run time (6.2 instead of 6.0 minutes), `make long` bit exact over
+61,417 words with 6 of 6 planted expectations caught, coverage 2,641 of
+2,722 top-level lines (97.0%) and 2,250 of 2,345 unit lines (95.9%), the
+netlist smoke test bit exact over 4,746 words, and on seeds 1 to 4 core
+108.10 / 102.46 / 105.85 / 107.23 MHz, eigen 85.41 / 80.83 / 83.55 / 87.83
+MHz, core setup slack 1.599 / 1.090 / 1.403 / 1.524 ns, largest skew
+tolerated on `clk_core` 0.363 / 0.228 / 0.228 / 0.228 ns (0.394 ns on every
+other clock), crossings within their bounds with tightest margins 8.48 /
+6.43 / 8.80 / 7.06 ns, every bitstream packed, and "committed seed 1 met,
+3 of 3 other seeds met".
