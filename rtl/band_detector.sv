@@ -407,20 +407,24 @@ module band_detector
   logic             scan_cand, scan_on, scan_held;
   logic [2:0]       scan_slot;
   logic [5:0]       ncand, nforced, nforced_held, nheld;
-  logic [5:0]       next_forced_held, next_forced, next_held, next_other, rank;
+  logic [5:0]       next_forced_held, next_forced, next_held, next_other;
+  logic [2:0]       rank;
+  logic [3:0]       below_eight;
   logic             scan_take, selected;
 
   assign {scan_cand, scan_on, scan_held, scan_slot} = scan_class;
   assign scan_take = phase == SCAN && scan_valid[1];
   always_comb begin
     case ({scan_on, scan_held})
-      2'b11:   rank = next_forced_held;
-      2'b10:   rank = next_forced;
-      2'b01:   rank = next_held;
-      default: rank = next_other;
+      2'b11:   rank = next_forced_held[2:0];
+      2'b10:   rank = next_forced[2:0];
+      2'b01:   rank = next_held[2:0];
+      default: rank = next_other[2:0];
     endcase
   end
-  assign selected  = rank < 6'd8;
+  // Whether each rank counter is under 8 is kept beside it, so the slot
+  // enables wait for one multiplexer instead of a comparison of the rank.
+  assign selected  = below_eight[{scan_on, scan_held}];
 
   // band classes {selected, candidate, forced, held, slot}, written as bands settle
   logic [6:0] class_mem [BANDS];
@@ -471,7 +475,7 @@ module band_detector
     scan_band      <= order_mem[~count[4:0]];
     scan_band_late <= scan_band;
     scan_class     <= class_rd[5:0];
-    if (scan_take && scan_cand && selected) new_mem[rank[2:0]] <= {!scan_held, scan_band_late};
+    if (scan_take && scan_cand && selected) new_mem[rank] <= {!scan_held, scan_band_late};
 
     entry       <= new_mem[count[2:0]];
     entry_valid <= phase == ASSIGN && count < 8'd8 && 6'(count) < ncand;
@@ -610,12 +614,19 @@ module band_detector
       next_forced      <= nforced_held;
       next_held        <= nforced;
       next_other       <= nforced + nheld;
+      below_eight      <= {1'b1, nforced_held < 6'd8, nforced < 6'd8, nforced + nheld < 6'd8};
     end else if (scan_take && scan_cand) begin
       case ({scan_on, scan_held})
         2'b11:   next_forced_held <= next_forced_held + 6'd1;
         2'b10:   next_forced      <= next_forced + 6'd1;
         2'b01:   next_held        <= next_held + 6'd1;
         default: next_other       <= next_other + 6'd1;
+      endcase
+      case ({scan_on, scan_held})
+        2'b11:   below_eight[3] <= next_forced_held < 6'd7;
+        2'b10:   below_eight[2] <= next_forced < 6'd7;
+        2'b01:   below_eight[1] <= next_held < 6'd7;
+        default: below_eight[0] <= next_other < 6'd7;
       endcase
     end
   end

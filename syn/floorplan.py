@@ -2,8 +2,9 @@
 # Left half: receive, analysis, first corner turn, detector, covariance.
 # Centre: projection and eigen solver. Right half: second corner turn,
 # synthesis and transmit, next to bank 3. The SPI port sits beside its pins
-# in bank 0. Regions overlap on purpose so the
-# placer keeps room around the EBR and multiplier columns.
+# in bank 0, and the register file in a box around it at the top of the die,
+# so its read multiplexer and range checks stay short. Regions overlap on
+# purpose so the placer keeps room around the EBR and multiplier columns.
 
 import re
 
@@ -12,6 +13,7 @@ REGIONS = {
     "centre": (36, 0, 96, 95),
     "right": (56, 0, 126, 95),
     "spi": (44, 0, 76, 12),
+    "control": (40, 0, 80, 28),
 }
 
 UNITS = {
@@ -29,6 +31,7 @@ UNITS = {
     "synthesis_b": "right",
     "transmitter": "right",
     "spi": "spi",
+    "registers": "control",
 }
 
 # Top-level cells that Yosys names after a top-level net (miso_TRELLIS_FF_Q),
