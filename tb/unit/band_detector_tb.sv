@@ -168,7 +168,7 @@ module band_detector_tb
 
     for (int h = 0; h < hops; h++) begin
       for (int c = 0; c < CLOCKS_PER_HOP; c++) begin
-        int q, i, b;
+        int q, i, b, bb;
         if (c == CLOCKS_PER_HOP - 10 && h + 1 < hops) cfg <= cfg_mem[h + 1];
         hop_next  <= c == 0 && !$test$plusargs("stall");
         input_hop_start <= (c + INPUT_LEAD) % CLOCKS_PER_HOP == 0;
@@ -180,7 +180,7 @@ module band_detector_tb
         energy_band <= 5'(b);
         if (c == 3) compare(h);
         if (c >= 10 && (c - 10) % 4 == 0 && ((c - 10) % 16) / 4 < 3) begin
-          automatic int bb = 3 * ((c - 10) / 16) + ((c - 10) % 16) / 4;
+          bb = 3 * ((c - 10) / 16) + ((c - 10) % 16) / 4;
           if (bb < BANDS)
             for (int a = 0; a < ANTENNAS; a++)
               p_rd_vec[W*a +: W] <= x_mem[(h * BANDS + bb) * ANTENNAS + a];
