@@ -6,7 +6,7 @@ module band_detector_tb
 ();
 
   localparam int W = 2 * BAND_BITS;
-  localparam int MAX_HOPS = 400;
+  localparam int MAX_HOPS = 512;
   localparam int MAX_DECISIONS = 64;
   // the front end presents a hop this many clocks before its hop_next, as in nuller_top
   localparam int INPUT_LEAD = 450;

@@ -139,6 +139,46 @@ def scenario(seed):
 
     # everything released and nothing above threshold
     stretch({}, force_on=0, force_off=0)
+
+    # Rank classes that start or end at the eighth rank. Each stretch sets up
+    # the holders of the next. The bands of a lower class are mostly stronger
+    # than those above it, so the class order and not the energy makes the cut.
+    others = {24: 5000.0, 25: 5200.0, 26: 5400.0}
+    stretch({20: 2000.0, 21: 2100.0, 22: 2200.0, 23: 2300.0})
+
+    # eight forced bands, none holding, ahead of four holders and two others
+    stretch({20: 2000.0, 21: 2100.0, 22: 2200.0, 23: 2300.0, 24: 5000.0, 25: 5200.0},
+            force_on=bits(*range(8)))
+
+    # the eight forced holders, then forced 8 and 9 at the eighth rank
+    stretch({8: 3000.0, 9: 3100.0, 24: 5000.0, 25: 5200.0}, force_on=bits(*range(10)))
+
+    # five forced holders, forced 10 and 11, holder 7 at the eighth rank, others out
+    stretch({7: 1500.0, **others}, force_on=bits(0, 1, 2, 3, 4, 10, 11))
+
+    # eight holders and no forced band ahead of stronger others
+    holding = {0: 1000.0, 1: 1100.0, 2: 1200.0, 3: 1300.0, 4: 1400.0, 7: 1500.0, 10: 1600.0, 11: 1700.0}
+    stretch({**holding, 24: 5000.0, 25: 5200.0}, force_on=0)
+
+    # forced and holders nine: holder 1, the weakest, goes out at the ninth rank
+    del holding[0]
+    stretch({**holding, 24: 5000.0}, force_on=bits(0, 12))
+
+    # forced and holders seven: others take the eighth rank and lose the ninth
+    del holding[1], holding[11]
+    stretch({**holding, **others}, force_on=bits(0, 13))
+
+    # forced and holders eight, forced 0 and 2 holding, 14 and 15 new
+    stretch({3: 1300.0, 4: 1400.0, 7: 1500.0, 10: 1600.0, 24: 5000.0, 25: 5200.0},
+            force_on=bits(0, 2, 14, 15))
+
+    # nine forced with three holders, so new forced band 16 goes out at the ninth rank
+    forced_new = {b: 2000.0 + 100.0 * (b - 16) for b in range(16, 22)}
+    stretch({**forced_new, 4: 3000.0, 7: 3100.0, 24: 5000.0}, force_on=bits(0, 2, 3, *forced_new))
+
+    # the same walk short of eight: seven candidates, then five
+    stretch({20: 2400.0, 21: 2500.0, 24: 5000.0}, force_on=bits(0, 2, 22, 23))
+    stretch({21: 2500.0, 23: 2300.0, 26: 5400.0}, force_on=bits(0, 27))
     run(3, {})
     return hops, events
 
@@ -198,10 +238,14 @@ def expected(hops, events, config):
 
 
 def coverage(decisions, settings):
-    """How often the model's decisions reach each ranking case past eight candidates."""
+    """How often the model's decisions reach each ranking case around the eighth rank."""
     cases = dict.fromkeys(["eight candidates exactly", "forced holder kept over a stronger new forced band",
                            "threshold holder displaced", "equal energies across the cut",
-                           "slot freed and retaken"], 0)
+                           "slot freed and retaken", "eight forced, then holders and others",
+                           "eight forced holders, then forced", "forced and holders eight, then others",
+                           "eight holders and none forced, then others", "forced across the cut",
+                           "holders across the cut", "others across the cut",
+                           "every class short of eight"], 0)
     previous = Decision()
     for d, c in zip(decisions, settings):
         forced = lambda b: (c.force_on >> b) & 1 and not (c.force_off >> b) & 1
@@ -209,6 +253,21 @@ def coverage(decisions, settings):
         out = [b for b in range(BANDS) if (d.unslotted >> b) & 1]
         kept = [b for b in range(BANDS) if (d.candidates >> b) & 1 and b not in out]
         cases["eight candidates exactly"] += bin(d.candidates).count("1") == SLOTS
+
+        # class sizes in rank order: forced holders, other forced, other holders, the rest
+        sizes = [0] * 4
+        for b in kept + out:
+            sizes[2 * (not forced(b)) + (not held(b))] += 1
+        forced_held, forced_new, holders, rest = sizes
+        forced_all, ahead = forced_held + forced_new, forced_held + forced_new + holders
+        cases["eight forced, then holders and others"] += forced_all == SLOTS and holders > 0 and rest > 0
+        cases["eight forced holders, then forced"] += forced_held == SLOTS and forced_new > 0
+        cases["forced and holders eight, then others"] += ahead == SLOTS and rest > 0
+        cases["eight holders and none forced, then others"] += holders == SLOTS and rest > 0
+        cases["forced across the cut"] += forced_held < SLOTS < forced_all
+        cases["holders across the cut"] += forced_all < SLOTS < ahead
+        cases["others across the cut"] += ahead < SLOTS < ahead + rest
+        cases["every class short of eight"] += 0 not in sizes and sum(sizes) < SLOTS
         cases["forced holder kept over a stronger new forced band"] += any(
             forced(k) and held(k) and forced(u) and not held(u) and d.energy[u] > d.energy[k]
             for k in kept for u in out)
