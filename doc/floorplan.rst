@@ -7,10 +7,10 @@ the baseband link on the right, and the units are placed in that order.
 the logic, LUT RAM, block RAM and multipliers of each unit to one of four
 regions. Three of them cover every row and a range of columns, and they
 overlap. The fourth is a small box at the top of the die for the SPI port,
-next to its pins in bank 0. Cells with fixed sites (PLL, edge-clock cells,
-clock buffers and I/O logic) are left free. The register file, capture
-buffer, clock and reset logic and the top-level register stages have no
-region. Their configuration and status buses pass two register stages in
+next to its pins in bank 0, and the fifth a larger box around it for the
+register file. Cells with fixed sites (PLL, edge-clock cells, clock buffers
+and I/O logic) are left free. The capture buffer, clock and reset logic and
+the top-level register stages have no region. Their configuration and status buses pass two register stages in
 the top level, and so do the capture buffer's input streams, so the placer
 can put them wherever there is room.
 
@@ -76,6 +76,11 @@ Regions
      - SPI port, with the MISO register and its output enable
      - none
      - 14, at 14 columns from 44 to 74, all in row 10
+   * - control
+     - 40 to 80, rows 0 to 28 only
+     - register file
+     - 18, at 18 columns from 40 to 80, all in row 22
+     - 18, at 18 columns from 40 to 79, all in row 10
 
 Use on the committed seed
 -------------------------

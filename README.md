@@ -436,8 +436,10 @@ Each entry gives the figure, the cause and what was tried.
     forgetting (`runs/ooc-cov_accumulator-forgetting.md`) and the filter
     banks with the tap RAMs' output register (`runs/ooc-tap-ram-register.md`)
     were timed alone before release 2.0.
-20. **Icarus.** The band detector's unit testbench does not build in Icarus
-    (variable lifetime); CI runs every unit testbench in Verilator.
+20. **Icarus.** Fixed in dd9c95b: the band detector's unit testbench
+    declared a loop variable `automatic`, which Icarus refused, and now
+    builds and passes in Icarus as in Verilator. CI runs every unit
+    testbench in Verilator only.
 
 21. **A returning card is not nulled for two windows.** A card lost in
     window `k` and back in window `k + 1` passes unnulled in windows
