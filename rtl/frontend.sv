@@ -213,11 +213,14 @@ module frontend
   logic [3:0] start_b_slot, start_b_clock;
 
   // Card B's start phase follows AB_OFFSET, which is quasi-static, so it is
-  // computed over three registered stages behind a local copy of the
+  // computed over four registered stages behind a local copy of the
   // register, and the valid bit passes the same stages so that it never
-  // arrives ahead of its phase.
+  // arrives ahead of its phase. The division by twelve takes two stages,
+  // first by 48 and then by 12, to keep each short.
   logic signed [11:0] phase_part;
-  logic [2:0]         offset_valid;
+  logic [3:0]         offset_valid;
+  logic [1:0]         start_quarter;
+  logic [5:0]         start_rest;
 
   always_ff @(posedge clk) offset_q <= ab_offset;
 
@@ -226,18 +229,29 @@ module frontend
       phase_part <= '0;
       offset_valid <= '0;
       start_b <= '0;
+      start_quarter <= '0;
+      start_rest <= '0;
       start_b_slot <= '0;
       start_b_clock <= '0;
     end else begin
       phase_part <= wrap_twice(12'(signed'(StartPhase)) + 12'(signed'(offset_q[9:0])));
-      offset_valid <= {offset_valid[1:0], offset_q[31]};
+      offset_valid <= {offset_valid[2:0], offset_q[31]};
       start_b <= 8'(wrap_twice(phase_part));
-      start_b_slot <= '0;
-      start_b_clock <= start_b[3:0];
-      for (int k = 1; k < HOP; k++)
-        if (start_b >= 8'(k * CLOCKS_PER_SAMPLE)) begin
-          start_b_slot <= 4'(k);
-          start_b_clock <= 4'(start_b - 8'(k * CLOCKS_PER_SAMPLE));
+
+      start_quarter <= '0;
+      start_rest <= start_b[5:0];
+      for (int k = 1; k < 4; k++)
+        if (start_b >= 8'(k * 4 * CLOCKS_PER_SAMPLE)) begin
+          start_quarter <= 2'(k);
+          start_rest <= 6'(start_b - 8'(k * 4 * CLOCKS_PER_SAMPLE));
+        end
+
+      start_b_slot <= {start_quarter, 2'd0};
+      start_b_clock <= start_rest[3:0];
+      for (int k = 1; k < 4; k++)
+        if (start_rest >= 6'(k * CLOCKS_PER_SAMPLE)) begin
+          start_b_slot <= {start_quarter, 2'(k)};
+          start_b_clock <= 4'(start_rest - 6'(k * CLOCKS_PER_SAMPLE));
         end
     end
 
@@ -263,7 +277,7 @@ module frontend
       read_first <= aligned && sample_clock == 4'd0 && read_slot == 4'd0;
       sample_clock <= (sample_clock == 4'(CLOCKS_PER_SAMPLE - 1)) ? 4'd0 : sample_clock + 4'd1;
       if (sample_clock == 4'(CLOCKS_PER_SAMPLE - 1)) read_slot <= read_slot + 4'd1;
-      if (!aligned && offset_valid[2]) begin
+      if (!aligned && offset_valid[3]) begin
         if (locked_state[0]) begin
           if (index_zero[0]) begin
             aligned <= 1'b1;
