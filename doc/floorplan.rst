@@ -56,16 +56,16 @@ Regions
      - DP16KD sites
      - MULT18X18D sites
    * - left
-     - 0 to 72
+     - 0 to 80
      - front end with both link trainers, both analysis banks,
        antenna-to-band corner turn, band detector, covariance accumulator
-     - 120, at 30 columns from 4 to 71
-     - 90, at 30 columns from 4 to 70
+     - 136, at 34 columns from 4 to 80
+     - 102, at 34 columns from 4 to 79
    * - centre
-     - 36 to 96
+     - 36 to 110
      - projection, eigen solver and its crossings
-     - 104, at 26 columns from 37 to 96
-     - 78, at 26 columns from 36 to 96
+     - 128, at 32 columns from 37 to 109
+     - 99, at 33 columns from 36 to 110
    * - right
      - 56 to 126
      - band-to-antenna corner turn, both synthesis banks, transmitter
@@ -85,11 +85,10 @@ Regions
 Use on the committed seed
 -------------------------
 
-The routed run is that of release 3.0, commit d61bd14, ``make release``,
-seed 1 (``runs/pnr-11-release-3.0.md``). ``scripts/floorplan_use.py``
+The routed run is seed 1 of ``make release`` on a clean clone of d4cc844
+(``runs/pnr-14-release-3.0-run2.md``). ``scripts/floorplan_use.py``
 counts the cells of each region's own units against the sites the region
-holds, with release 2.0 (70437b3, seed 1, ``runs/pnr-08-release-2.0.md``)
-in brackets where the figure changed:
+holds:
 
 .. list-table::
    :header-rows: 1
@@ -100,28 +99,34 @@ in brackets where the figure changed:
      - DP16KD
      - MULT18X18D
    * - left
-     - 24,737 of 48,280 (19,810)
-     - 25,478 of 48,280 (21,726)
-     - 71 of 120
-     - 68 of 90
+     - 25,750 of 53,720
+     - 25,546 of 53,720
+     - 71 of 136
+     - 68 of 102
    * - centre
-     - 10,905 of 41,480 (10,964)
-     - 7,419 of 41,480
-     - 10 of 104
-     - 22 of 78
+     - 10,928 of 51,000
+     - 7,419 of 51,000
+     - 10 of 128
+     - 22 of 99
    * - right
-     - 8,231 of 46,920 (8,173)
-     - 10,031 of 46,920 (10,015)
+     - 8,228 of 46,920
+     - 10,031 of 46,920
      - 22 of 112
      - 36 of 84
    * - spi
-     - 70 of 2,640 (88)
+     - 72 of 2,640
      - 159 of 2,640
      - none
      - 0 of 14
+   * - control
+     - 3,395 of 8,200
+     - 1,125 of 8,200
+     - 0 of 18
+     - 0 of 18
 
-Because the regions overlap and four units have none, the sites inside a
-region are shared. Counting every cell that sits there:
+Because the regions overlap and one unit with block RAM (the capture
+buffer) has none, the sites inside a region are shared. Counting every
+cell that sits there:
 
 .. list-table::
    :header-rows: 1
@@ -132,25 +137,30 @@ region are shared. Counting every cell that sits there:
      - DP16KD
      - MULT18X18D
    * - left
-     - 68% (57%)
-     - 63% (58%)
-     - 69% (73%)
-     - 82% (81%)
+     - 65%
+     - 62%
+     - 74%
+     - 75%
    * - centre
-     - 70% (63%)
-     - 63% (62%)
-     - 75% (83%)
-     - 77% (82%)
+     - 65%
+     - 60%
+     - 70%
+     - 82%
    * - right
-     - 60% (51%)
-     - 57% (51%)
-     - 72%
-     - 77% (80%)
+     - 62%
+     - 59%
+     - 71%
+     - 83%
    * - spi
-     - 68% (54%)
-     - 50% (59%)
+     - 71%
+     - 60%
      - none
-     - 29% (21%)
+     - 14%
+   * - control
+     - 72%
+     - 65%
+     - 61%
+     - 11%
 
 The units without a region settled here:
 
@@ -162,35 +172,24 @@ The units without a region settled here:
      - Rows (median)
      - Block RAM
    * - capture buffer
-     - 55 to 106 (80)
-     - 18 to 93 (48)
+     - 6 to 120 (71)
+     - 6 to 70 (45)
      - 43
-   * - register file
-     - 7 to 77 (45)
-     - 2 to 57 (9)
-     - 0
 
-The register file now also holds the training registers, tap maps and
-error counters, 3,127 LUT4 against 665 in release 2.0. It still centres at
-the top of the die next to the SPI port, but spreads from column 7 to 77,
-and the SPI request bundle into it now has the longest routed delay of any
-crossing (13.46 ns against 10.03 ns in release 2.0, see the clock and
-reset plan, Crossings). The SPI port itself sits in columns 49 to 71 and rows 2 to 12.
-The MISO register is at X57/Y9 and its output enable LUT at X56/Y2, both
-inside the spi region (on seed 4, the only other seed that routed, at
-X55/Y11 and X56/Y2). The I/O timing document gives what the MISO path
-costs.
+The register file, with the training registers and error counters, has
+3,395 LUT4. Without a region it spread from column 7 to 77 and down to row
+57 in release 3.0's first run (d61bd14, ``runs/pnr-11-release-3.0.md``),
+and its read word and range checks carried 6 to 8 ns of routing
+(``runs/pnr-12-delay-write.md``). In the control region it sits in columns
+39 to 80 and rows 2 to 28, and none of its paths is among the worst. The
+SPI port sits in columns 40 to 60 and rows 2 to 17.
 
-Every constrained cell of the centre, right and spi regions sits inside its
-region. Nine LUTs of the left region's units sit just outside it, in
-columns 73 to 76: eight named after the receivers' ``frame_error`` nets,
-in rows 11 to 17, and one of the detector at X73/Y8. We take them to have
-been displaced by the placer's refinement, which checks the region only of
-the cell it moves (``runs/pnr-09-hold-skew.md``), but did not confirm it
-for these cells. On seed 4 every constrained cell is inside its region. In
-release 2.0 every constrained cell of the left, centre and right regions
-was inside, and 14 LUTs named after the SPI port's ``req_write`` net, in
-fact the register file's address decode, sat just outside the spi region.
+Five constrained cells sit just outside their regions: two LUTs of the
+covariance accumulator in columns 83 and 84, one of the solver in column
+111, one of the register file in column 39 and one of the SPI port's
+address decode at X40/Y17. We take them to have been displaced by the
+placer's refinement, which checks the region only of the cell it moves
+(``runs/pnr-09-hold-skew.md``), but did not confirm it for these cells.
 
 To repeat the count on another routed design (it asks nextpnr-ecp5 for the
 device's sites, so the tool must be installed):
@@ -210,26 +209,35 @@ across the die have their own pipeline registers. The eigen solver shares
 the centre.
 
 The column values were set by hand when the regions were introduced, and
-no run record derives them. The left region carries the most logic of its
+widened once in release 3.0. The left region carries the most logic of its
 own: the front end, both analysis banks, the detector and the covariance
-accumulator, with 24,737 LUT4 and 68 multipliers. The front end with its
-two link trainers has 7,825 LUT4 (2,924 in release 2.0) and the covariance
-accumulator 8,093, and the region's LUT4 sites are 68% used against 57% in
-release 2.0 and 51% in release 1.0. Its multiplier sites are 82% used once
-the units of the other regions in the overlap are counted. The centre
-region has 70% of its LUT4, 75% of its block RAM and 77% of its
-multipliers in use, but its own units take only 10 of those block RAMs and
-22 of the multipliers. The capture buffer has 39 block RAMs there, and the
-left and right units in the overlaps take the rest. No region is short of
-sites. The overlaps (columns 36 to 72 between left and centre, 56 to 96
-between centre and right) are there so that a unit near a boundary can use
-block RAM and multiplier sites on both sides of it.
+accumulator, with 25,750 LUT4 and 68 multipliers. The front end with its
+two link trainers has 8,818 LUT4 (2,924 in release 2.0) and the covariance
+accumulator 8,092. With the trainers the design fills 63% of the device's
+LUT4 sites against 54% in release 2.0, and the routing took 70 minutes to
+over three hours a seed instead of 42 to 51 minutes. A congestion map of
+router2 (``runs/pnr-13-register-region.md``) put the overused wires where
+the left and centre regions overlapped, and the centre region's units sat
+against its right edge at column 96 with 71 to 88% of the LUT sites there
+in use, against 40 to 60% to the right of it. So the left region now ends
+at column 80 (was 72) and the centre region at column 110 (was 96), and
+the projection and solver moved right (solver median column 103). On the
+same netlist the seed that had routed slowest finished in 71 minutes
+instead of staying unrouted after more than three hours. The overlaps
+(columns 36 to 80 between left and centre, 56 to 110 between centre and
+right) let a unit near a boundary use block RAM and multiplier sites on
+both sides of it.
+
+The control region covers the top of the die from column 40 to 80 and
+down to row 28, around the SPI port. It holds the register file's 3,395
+LUT4 at 41% of its LUT4 sites, leaving room for the front end and detector
+cells that share it.
 
 The spi region spans the columns of the port's pins (56 to 65 in row 0)
 with room on either side, and its ten logic rows hold 2,640 LUT4 sites,
-far more than the 70 LUT4 and 159 FF of the port. It overlaps the top of
-the other three regions, and their units and the port together fill 68%
-of its LUT4 and 50% of its FF sites. Before it existed the port followed
+far more than the 72 LUT4 and 159 FF of the port. It overlaps the top of
+the other regions, and their units and the port together fill 71%
+of its LUT4 and 60% of its FF sites. Before it existed the port followed
 the register file down to rows 66 to 81 (ceb1a8c,
 ``runs/pnr-05-closed.md``).
 
@@ -279,22 +287,29 @@ had just been merged:
        setup slack, seeds 2 and 3 stopped after about two hours of
        routing
      - ``runs/pnr-11-release-3.0.md``
+   * - the same, register file in the control region, on 24bb392
+     - seed 1 fails by 0.290 ns (card B's training control), seeds 2 to
+       4 stopped after about 3.6 hours of routing
+     - ``runs/pnr-13-register-region.md``
+   * - left region to column 80, centre region to column 110, on d4cc844
+     - every clock met on seeds 1 and 2 with 0.472 and 0.129 ns of core
+       setup slack, seed 2 routed in 71 minutes
+     - ``runs/pnr-14-release-3.0-run2.md``
 
-The three regions stayed, and the failing paths were fixed in the RTL
+The regions otherwise stayed, and the failing paths were fixed in the RTL
 instead. Within a region the static placer spreads each unit over the
-whole area, as ``runs/pnr-03-endpoints.md`` found. On seed 1 of d61bd14
-the two analysis banks still cover columns 2 to 72 and rows 10 to 93
+whole area, as ``runs/pnr-03-endpoints.md`` found. On seed 1 of d4cc844
+the two analysis banks still cover columns 2 to 80 and rows 10 to 93
 between them.
 
 Placement
 ---------
 
-The picture is seed 1 of release 2.0 (70437b3). ``make pnr`` draws the
-same picture of every routed seed (``placement.png`` in the seed's
-folder), so that of release 3.0 comes with its run.
+The picture is seed 1 of d4cc844. ``make pnr`` draws the same picture of
+every routed seed (``placement.png`` in the seed's folder).
 
-.. image:: ../runs/pnr-08-placement-seed1.png
-   :alt: Placement of 70437b3, seed 1, one colour per unit
+.. image:: ../runs/pnr-14-placement-seed1.png
+   :alt: Placement of d4cc844, seed 1, one colour per unit
 
 Column 0 is on the left and row 0 at the top, four pixels a tile
 (``scripts/placement_png.py``). The colours are: front end red, analysis
