@@ -53,7 +53,7 @@ table. The full-size runs are outside CI:
 | `make pnr` | place and route on seeds 1 to 4 side by side, then per seed every endpoint's slack, every crossing bit against its bound, hold with the clock network, the clock check, the pin delays, the floorplan use and a placement picture; all in `build/pnr/` |
 | `make perf` | full-size performance measurements in the model, record in `runs/perf-full.md` |
 | `make long` | the full-length run (eight 1 ms windows at the stated rates) in Verilator, then the same logs with each planted wrong expectation |
-| `make coverage` | line coverage of `rtl/` by all 76 top-level tests, and by the unit testbenches beside it |
+| `make coverage` | line coverage of `rtl/` by all 77 top-level tests, and by the unit testbenches beside it |
 | `make netlist` | the smoke test on the synthesized netlist at the pins |
 | `make release` | all of the above and `make test`, with `-k` so that one failure hides no other |
 
@@ -94,13 +94,23 @@ inputs is unchanged.
 
 ## Release 3.0
 
-Release 3.0 is commit d61bd14. `make release` ran on a clean clone of it
-with an empty `build/` (`runs/release-3.0.md`, routed results in
-`runs/pnr-11-release-3.0.md`). The commits after d61bd14 add run records,
-the documents' routed figures, this README, the performance record's
-neighbour bar, and two changes to the training's register path for core
-timing (64d9b0a and 2906cf1), which every top-level and unit test passes;
-only the first has routed runs (`runs/pnr-12-delay-write.md`).
+Release 3.0 has had two release runs, and neither met every target. The
+first, `make release` on a clean clone of d61bd14 with an empty `build/`
+(`runs/release-3.0.md`, `runs/pnr-11-release-3.0.md`), left 0.166 and
+0.088 ns of core setup slack and two seeds unrouted. The second, on
+d4cc844 (`runs/release-3.0-run2.md`, `runs/pnr-14-release-3.0-run2.md`),
+adds four timing changes without a change of behaviour: the delay write
+judged on its own (64d9b0a), the tap map word picked beside each trainer
+(2906cf1), the register file in a floorplan region of its own with the
+detector's rank flags kept beside its counters (24bb392,
+`runs/pnr-13-register-region.md`), and wider left and centre regions
+(d4cc844). It meets every clock on seeds 1 and 2 with 0.472 and 0.129 ns
+of core slack, and seeds 3 and 4 had not finished routing when this README
+was last updated. The one endpoint under 0.5 ns on both seeds is card B's
+start phase, which 79fb9f7 divides in two stages; every top-level and unit
+test, the four-state run and the planted faults pass on it, and its routed
+runs had not finished either. The commits after d4cc844 hold that change,
+run records, documents and this README.
 
 Since release 2.0 both front-end links are trainable and testable on the
 boards. Every data and frame input has a DELAYF loaded with release 2.0's
@@ -129,35 +139,26 @@ The management processor trains a card in five steps:
 | 4 | For an error-rate test, clear PRBS_ERR, wait, and read PRBS_ERR. |
 | 5 | Switch the card back to normal data, then write LINK_TRAIN with the card's pattern-off bit. The link relocks within 1 ms at the same latency. |
 
-Met at release 3.0: every check of release 2.0 and the training tests,
-bit exact with the model (53 top-level tests in CI and all 76 in the
-coverage build, 18 unit testbenches, the full-length run with both cards
-trained first), 97.4% line coverage of the RTL by the top-level
-testbench, the netlist smoke test, the four-state run, every planted
-fault caught (17, seven of them new in the trainer, the pattern state,
+Met at release 3.0 (second run, d4cc844): every check of release 2.0 and
+the training tests, bit exact with the model (53 top-level tests in CI and
+all 77 in the coverage build, 18 unit testbenches, the full-length run
+with both cards trained first), 97.4% line coverage of the RTL by the
+top-level testbench, the netlist smoke test, the four-state run, every
+planted fault caught (17, seven of them in the trainer, the pattern state,
 the training control and the receive constraints), the performance
 figures of release 2.0 unchanged, and every clock met on the committed
-seed 1 and on seed 4 with their bitstreams packed and every crossing bit
+seed 1 and on seed 2 with their bitstreams packed and every crossing bit
 within its bound.
 
-Open: the core keeps only 0.166 ns (seed 1) and 0.088 ns (seed 4) of
-setup slack against the 0.5 ns aimed at, and seeds 2 and 3 did not finish
-routing within 124 minutes (release 2.0: 42 to 51), so only two of the
-four seeds are reported. On seed 1 the delay write's acceptance sets the
-limit, which 64d9b0a takes off that path, and on seed 4 the detector's
-slot assignment with 8.64 ns of routing. 2906cf1 also picks the tap map
-word beside each trainer, so 64 map bits reach the register file instead
-of 1,280. Routed, 64d9b0a alone still misses (0.288, -0.193 and 1.408 ns
-on seeds 1 to 3, `runs/pnr-12-delay-write.md`), now on the register
-file's read and range-check paths; 2906cf1 has no routed run yet. The 45 dB
-reconstruction bar is missed on the two neighbours of a flagged band
-(31.3 dB). The block RAM feeder placement that raised `clk_core`'s
-tolerated skew to 0.394 ns on the release 2.0 netlist was not kept (known
-issue 1). Hold against the clock network's skew is still not judged, the
-I/O budgets rest on marked assumptions, the trained sample point is off
-centre at tap steps far from the nominal 25 ps, and thirteen RTL lines
-are missed by the top-level tests and not waived. The known issues give
-each.
+Open: the core keeps 0.472 ns (seed 1) and 0.129 ns (seed 2) of setup
+slack against the 0.5 ns aimed at, and seeds 3 and 4 were not reported, so
+the release's timing target is missed after three attempts (known issue
+2). The 45 dB reconstruction bar is missed on the two neighbours of a
+flagged band (31.3 dB). Hold against the clock network's skew is still
+not judged, the I/O budgets rest on marked assumptions, the trained
+sample point is off centre at tap steps far from the nominal 25 ps, and
+thirteen RTL lines are missed by the top-level tests and not waived. The
+known issues give each.
 
 ## Release 2.0
 
@@ -205,28 +206,30 @@ Release 1.0 is commit fe19a3b (`runs/release-1.0.md`,
 ## Status
 
 Figures come from the run and commit named beside them. "Release run" is
-`make release` on d61bd14 (`runs/release-3.0.md`,
-`runs/pnr-11-release-3.0.md`). Where a figure changed since release 2.0
+the second `make release` of 3.0, on d4cc844 (`runs/release-3.0-run2.md`,
+`runs/pnr-14-release-3.0-run2.md`); the first, on d61bd14, is in
+`runs/release-3.0.md` and `runs/pnr-11-release-3.0.md`. Figures outside
+the routed runs are the same in both. Where a figure changed since release 2.0
 (70437b3, `runs/release-2.0.md`), the release 2.0 figure follows it as
 "2.0:".
 
 | Target | Bar | Figure | Met | Run, commit |
 |---|---|---|---|---|
-| Every clock on the LFE5U-85F | 92.16 MHz core, every clock met on the committed seed and at least one other, all four reported, no allow-fail option | met on seeds 1 and 4: core 93.60 (committed seed 1) and 92.92 MHz, eigen 65.89 and 79.62 MHz against 61.44, receive and SPI clocks met; seeds 2 and 3 not routed after 124 minutes (2.0: all four met, core 108.10, 102.46, 105.85, 107.23 MHz) | no, two seeds not reported | release run, d61bd14 |
-| Core setup margin | 0.5 ns or more on every seed | 0.166 ns (seed 1) and 0.088 ns (seed 4) (2.0: 1.599, 1.090, 1.403, 1.524 ns) | no, known issue 2 | release run, d61bd14 |
-| Hold, nextpnr | no violation | none printed on seeds 1 and 4, with the global clocks taken as skew free | yes | release run, d61bd14 |
-| Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated on `clk_core` 0.394 ns on seed 1 and 0.228 ns on seed 4 (2.0: 0.363, 0.228, 0.228, 0.228), 0.394 ns on every other clock | not judged | release run, d61bd14 |
-| Clock crossings | every bit synchronized and bounded in the routed delays | 3,076 bits in 47 crossings (2.0: 1,780 in 29), the training commands, results, maps, error counts and committed values among them, every bit at its synchronizer or bundled register and within its bound on seeds 1 and 4; tightest margin 8.25 ns (2.0: 6.43 ns) | yes on the routed seeds | release run, d61bd14 |
+| Every clock on the LFE5U-85F | 92.16 MHz core, every clock met on the committed seed and at least one other, all four reported, no allow-fail option | met on seeds 1 and 2: core 96.36 (committed seed 1) and 93.27 MHz, eigen 65.61 and 79.97 MHz against 61.44, receive and SPI clocks met; seeds 3 and 4 not routed after about 2.6 hours (d61bd14: seeds 1 and 4 met at 93.60 and 92.92 MHz, 2 and 3 not routed; 2.0: all four met, core 108.10, 102.46, 105.85, 107.23 MHz) | no, two seeds not reported, known issue 2 | release run, d4cc844 |
+| Core setup margin | 0.5 ns or more on every seed | 0.472 ns (seed 1) and 0.129 ns (seed 2), one endpoint under 0.5 ns on each (d61bd14: 0.166 and 0.088 ns; 2.0: 1.599, 1.090, 1.403, 1.524 ns) | no, known issue 2 | release run, d4cc844 |
+| Hold, nextpnr | no violation | none printed on seeds 1 and 2, with the global clocks taken as skew free | yes | release run, d4cc844 |
+| Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated on `clk_core` 0.228 ns on seeds 1 and 2 (2.0: 0.363, 0.228, 0.228, 0.228), 0.394 ns on every other clock | not judged | release run, d4cc844 |
+| Clock crossings | every bit synchronized and bounded in the routed delays | 2,896 bits in 48 crossings (d61bd14: 3,076 in 47; 2.0: 1,780 in 29), the training commands, results, maps, map address, error counts and committed values among them, every bit at its synchronizer or bundled register and within its bound on seeds 1 and 2; tightest margin 7.86 ns (2.0: 6.43 ns) | yes on the routed seeds | release run, d4cc844 |
 | External interfaces | a timing budget for each, assumed figures marked | receive and transmit links (the receive link untrained and trained), SPI port, reference clock, reset, trigger and interrupt pins | yes, on marked assumptions | `doc/link_io.rst`, `doc/io_timing.rst` |
 | Every unit alone, out of context | about 123 MHz (eigen solver about 82 MHz) | every unit meets on seeds 1 to 3; the receive link with its trainer 146.5, 144.1 and 142.4 MHz | yes | `runs/ooc-*.md`; `runs/ooc-link-trainer.md`, 717fda3 |
-| Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,399.225 to 2,399.700 core clocks at the pins in the full-length run, unchanged across its relock (2,399.4549 and 2,399.3130 core clocks with the wander taken out on the two cards, before and after; 2.0: 2,400.4540 and 2,400.3120, see known issue 31) | yes | release run `make long`, d61bd14 |
-| RTL bit exact with the model | every output sample | 53 top-level tests bit exact at the pins in CI (2.0: 43) and all 76 in the coverage build (2.0: 52), 18 unit testbenches (2.0: 14), 61,417 words of the full-length run | yes | release run, d61bd14 |
-| Full-length run at the stated rates | 7.68 MS/s per antenna, 368.64 Mb/s per pair, 5.7 covariance updates a core clock | both cards trained with every pair skewed, then eight 1 ms windows bit exact; card rates within the wander's allowance, baseband rates within 0.01 ppm of the reference, 5.6667 updates a clock with eight slots against 5.6667 needed, no buffer over- or underflow | yes | release run `make long`, d61bd14 |
-| Relock after a clock loss | within 1 ms, same latency | card valid 9.46 us after its clock returned, on the committed delays, latency unchanged | yes | release run `make long`, d61bd14 |
-| Link training | every pair's kept point within the decision rule's bound of the eye centre, lags right, card back at the same latency and bit exact | met in `train_skew` (25 ps) and on card B, in `train_skew_step12` and `_step35`, and on all ten pairs of the full-length run (in the full-length run at 25 ps every kept tap is at most 0.71 taps from its eye centre on card A and 1.00 on card B, against bounds of 1.10 and 1.43 taps) | yes | release run `make coverage` and `make long`, d61bd14 |
-| Scan time | well under 1 ms | 394 us from the start write to busy clearing on card A (polled about once a microsecond); card B, read only after card A's results, clears within 433 us; the specification's worst case is 400.1 us | yes | release run `make long`, d61bd14 |
-| Untrained link | as release 2.0 | load values 11 and 29 reproduce release 2.0's words at the pins on every existing test; a skew the load values cannot capture gives errors untrained and is recovered by training (`train_untrained_fails`) | yes | release run, d61bd14 |
-| DR-20 to DR-24 | a test each | `train_error_rate`, `train_narrow_eye`, `train_frame_fail`, `train_skew*`, `train_abort`, `train_refused`, `train_repeat`, `train_switch_order`, the unit testbench of the decision | yes | release run, d61bd14 |
+| Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,399.225 to 2,399.700 core clocks at the pins in the full-length run, unchanged across its relock (2,399.4549 and 2,399.3130 core clocks with the wander taken out on the two cards, before and after; 2.0: 2,400.4540 and 2,400.3120, see known issue 31) | yes | release run `make long`, d4cc844 |
+| RTL bit exact with the model | every output sample | 53 top-level tests bit exact at the pins in CI (2.0: 43) and all 77 in the coverage build (2.0: 52), 18 unit testbenches (2.0: 14), 61,417 words of the full-length run | yes | release run, d4cc844 |
+| Full-length run at the stated rates | 7.68 MS/s per antenna, 368.64 Mb/s per pair, 5.7 covariance updates a core clock | both cards trained with every pair skewed, then eight 1 ms windows bit exact; card rates within the wander's allowance, baseband rates within 0.01 ppm of the reference, 5.6667 updates a clock with eight slots against 5.6667 needed, no buffer over- or underflow | yes | release run `make long`, d4cc844 |
+| Relock after a clock loss | within 1 ms, same latency | card valid 9.46 us after its clock returned, on the committed delays, latency unchanged | yes | release run `make long`, d4cc844 |
+| Link training | every pair's kept point within the decision rule's bound of the eye centre, lags right, card back at the same latency and bit exact | met in `train_skew` (25 ps) and on card B, in `train_skew_step12` and `_step35`, and on all ten pairs of the full-length run (in the full-length run at 25 ps every kept tap is at most 0.71 taps from its eye centre on card A and 1.00 on card B, against bounds of 1.10 and 1.43 taps) | yes | release run `make coverage` and `make long`, d4cc844 |
+| Scan time | well under 1 ms | 394 us from the start write to busy clearing on card A (polled about once a microsecond); card B, read only after card A's results, clears within 433 us; the specification's worst case is 400.1 us | yes | release run `make long`, d4cc844 |
+| Untrained link | as release 2.0 | load values 11 and 29 reproduce release 2.0's words at the pins on every existing test; a skew the load values cannot capture gives errors untrained and is recovered by training (`train_untrained_fails`) | yes | release run, d4cc844 |
+| DR-20 to DR-24 | a test each | `train_error_rate`, `train_narrow_eye`, `train_frame_fail`, `train_skew*`, `train_abort`, `train_refused`, `train_repeat`, `train_switch_order`, the unit testbench of the decision | yes | release run, d4cc844 |
 | Receive budget after training | margin each side | 0.805 ns at the nominal 25 ps step, 0.143 ns at 12.5 ps, 0.269 ns at 35 ps (0.801 ns with a whole eye), against 0.626 ns with the fixed taps | see known issue 27 | `doc/link_io.rst`, trained budget |
 | Reconstruction error, no band flagged | 45 dB below the signal, noise at -26 dBFS | 89.2 dB | yes | `make perf`, release run and 1001a80 |
 | Reconstruction error, unflagged bands not next to a flagged band | 45 dB, noise at -26 dBFS | 49.3 dB worst: 50.6 dB two bands away, 49.3 dB three or more away | yes | `make perf`, release run and 1001a80 |
@@ -241,12 +244,12 @@ Figures come from the run and commit named beside them. "Release run" is
 | Card loss and return with an interferer | 25 dB on the remaining antennas, invalid antennas zero | 44.8 dB worst block mid-window, 46.0 dB at window boundaries, lost card all zero | yes | `make perf` and top-level `card_loss`, `forgetting_card_loss`, release run |
 | Direction change in a band that stays flagged | reported (no bar) | same slot, no fresh start; new direction 11.1, 21.0 and 29.9 dB in windows `k + 2` to `k + 4`, nulled to 25 dB from `k + 4` | - | `make perf` and top-level `forgetting_slot_keep`, release run |
 | Freed slot taken by another band | nulled from its first hand-over (DR-5) | starts fresh, 45.4 dB in window 5, two windows after the assignment | yes | `make perf` and top-level `forgetting_reassign`, release run |
-| Line coverage of the RTL by the top-level testbench | 90% | 97.4% (3,298 of 3,387 lines; 99.6% without the 76 waived); unit testbenches 91.0% (2.0: 97.0%, 2,641 of 2,722; units 95.9%) | yes | release run `make coverage`, d61bd14 |
-| Smoke test on the synthesized netlist | bit exact at the pins, fails on a bad netlist | bit exact, 4,746 words, without the accumulator's internal-probe checks; fails with one output LUT inverted | yes | release run `make netlist`, d61bd14; failure shown in `runs/netlist-smoke.md`, c341e0a |
-| Four-state run (Icarus) | no X or Z on a control output after reset | none on 94 control signals of the top level (2.0: 80), 104 unit signals (2.0: 90) and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, d61bd14; failure in `runs/release-2.0.md`, 1571828 |
-| Planted faults | every one caught | 17 of 17 (2.0: 10 of 10), among them three in the trainer, two in the supervisor's pattern state and training control and two in the receive constraints; one more row recorded as equivalent | yes | release run, d61bd14 |
-| Resources | the device | 53,043 of 83,640 logic cells (TRELLIS_COMB, 63%), 49,384 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D (2.0: 44,962 cells, 44,529 FF) | yes | release run, seed 1, d61bd14 |
-| CI time | about 20 minutes, at most 180 | 13 min 10 s from a clean clone of 0a90898 with an empty HOME while four routed runs shared the machine: 454 model tests, 18 unit testbenches, 53 top-level tests, the four-state run and 17 planted faults (2.0: 6 min 50 s). Earlier clones took 12 min 27 s (b7d55b4) and 21 min 15 s (f17a81c, beside four routed runs and eight simulations) | yes | `.ci/run`, 0a90898 |
+| Line coverage of the RTL by the top-level testbench | 90% | 97.4% (3,305 of 3,394 lines; 99.6% without the 76 waived); unit testbenches 91.0% (2.0: 97.0%, 2,641 of 2,722; units 95.9%) | yes | release run `make coverage`, d4cc844 |
+| Smoke test on the synthesized netlist | bit exact at the pins, fails on a bad netlist | bit exact, 4,746 words, without the accumulator's internal-probe checks; fails with one output LUT inverted | yes | release run `make netlist`, d4cc844; failure shown in `runs/netlist-smoke.md`, c341e0a |
+| Four-state run (Icarus) | no X or Z on a control output after reset | none on 92 control signals of the top level (d61bd14: 94; 2.0: 80), 104 unit signals (2.0: 90) and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, d4cc844; failure in `runs/release-2.0.md`, 1571828 |
+| Planted faults | every one caught | 17 of 17 (2.0: 10 of 10), among them three in the trainer, two in the supervisor's pattern state and training control and two in the receive constraints; one more row recorded as equivalent | yes | release run, d4cc844 |
+| Resources | the device | 52,999 of 83,640 logic cells (TRELLIS_COMB, 63%), 49,323 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D (2.0: 44,962 cells, 44,529 FF) | yes | release run, seed 1, d4cc844 |
+| CI time | about 20 minutes, at most 180 | 14 min 17 s from a clean clone of febffd4 with an empty HOME while eight routed runs shared the machine: 454 model tests, 18 unit testbenches, 53 top-level tests, the four-state run and 17 planted faults (2.0: 6 min 50 s). Earlier clones took 13 min 10 s (0a90898), 12 min 27 s (b7d55b4) and 21 min 15 s (f17a81c, beside four routed runs and eight simulations) | yes | `.ci/run`, febffd4 |
 
 ## Known issues
 
@@ -262,10 +265,10 @@ Each entry gives the figure, the cause and what was tried.
    timing database has no delay class for any global wire or pip, and no
    copy of the ECP5 and ECP5-5G Family Data Sheet that we could search holds
    its switching tables. Hold is therefore reported as the largest skew each
-   clock tolerates: on `clk_core` 0.394 ns on seed 1 and 0.228 ns on seed 4
-   (a covariance bank's write data fed from the row above its block RAM
-   row), 0.394 ns on every other clock (release run,
-   `runs/pnr-11-release-3.0.md`). A floorplan that keeps every register
+   clock tolerates: on `clk_core` 0.228 ns on seeds 1 and 2 (a covariance
+   bank's write data fed from the other branch of one spine), 0.394 ns on
+   every other clock (release run, `runs/pnr-14-release-3.0-run2.md`; on
+   d61bd14 0.394 ns on seed 1 and 0.228 ns on seed 4). A floorplan that keeps every register
    driving a block RAM input out of the row above a block RAM row raised
    `clk_core` to 0.394, 0.391, 0.394 and 0.394 ns on the release 2.0
    netlist with at least 0.821 ns of core slack (`runs/pnr-09-hold-skew.md`),
@@ -273,32 +276,39 @@ Each entry gives the figure, the cause and what was tried.
    seed 4 (`runs/pnr-10-training-first.md`), so release 3.0 does not use
    it. With the figure, `make pnr HOLD_SKEW_NS=<figure>` judges every
    endpoint.
-2. **Core timing margin and routing time with the trainers.** The core's
-   worst setup slack is 0.166 ns on seed 1 and 0.088 ns on seed 4 (release
-   run; release 2.0: 1.599, 1.090, 1.403 and 1.524 ns), under the 0.5 ns
-   aimed at, and seeds 2 and 3 did not finish routing in 124 minutes
-   against 42 to 51 minutes at release 2.0. The trainers, the training
-   registers and the maps' read logic added about 7,600 LUTs (63% of the
-   device's logic cells against 53%), most of it in the left region, which
-   the front end, filter banks, detector and covariance accumulator share,
-   and the router spends its time on a few thousand arcs there. On seed 1
-   the only endpoints under 0.5 ns are the delay write's registers, whose
-   enable waited for the configuration registers' range checks; 64d9b0a
-   judges the delay write on its own, and 2906cf1 picks the tap map word
-   beside each trainer so that 64 map bits instead of 1,280 reach the
-   register file (both after the release, checked by every top-level and
-   unit test). Routed, 64d9b0a gives 0.288, -0.193 and 1.408 ns on seeds 1
-   to 3 (`runs/pnr-12-delay-write.md`): the delay write is gone from the
-   worst paths, and the register file's own read word and range checks,
-   unchanged since release 2.0, now have 6 to 8 ns of routing because the
-   register file, which has no region, spreads across the front end and
-   the solver. 2906cf1 has no routed run yet. On seed 4 the
-   detector's slot assignment, the path that limited release 2.0, has 8.64
-   ns of routing. Tried so far: release 2.0's regions instead of the block
-   RAM feeder floorplan (the release run) and the delay write's own check.
-   Next: a floorplan region for the register file beside the SPI port and
-   a routed run with 2906cf1, then room for the trainers outside the left
-   region or the tap maps in block RAM.
+2. **Core timing margin and routing time with the trainers (missed after
+   three attempts).** The release's target is 0.5 ns of core setup slack on
+   every seed with all four seeds reported. The best run, the second
+   release run on d4cc844, keeps 0.472 ns on seed 1 and 0.129 ns on seed
+   2, and seeds 3 and 4 were still routing after about 2.6 hours
+   (`runs/pnr-14-release-3.0-run2.md`; release 2.0: 1.599, 1.090, 1.403 and
+   1.524 ns, every seed routed in 42 to 51 minutes). The trainers, the
+   training registers and the tap maps added about 8,000 LUTs (63% of the
+   device's logic cells against 54%), most of it in the left region, and
+   both the slack and the routing time suffer from it. Three attempts,
+   each from the worst paths and congestion of the run before:
+   judging the delay write on its own (64d9b0a: 0.288, -0.193 and 1.408
+   ns on seeds 1 to 3, `runs/pnr-12-delay-write.md`, where the register
+   file's read word and range checks then had 6 to 8 ns of routing); the
+   register file in a region of its own with the tap map word picked beside
+   each trainer and the detector's rank flags (24bb392: seed 1 -0.290 ns on
+   card B's training control, the other seeds unrouted after 3.6 hours,
+   `runs/pnr-13-register-region.md`); and the left and centre regions
+   widened after a router2 congestion map showed the overused wires where
+   the two regions overlap (d4cc844, the figures above). What limits the
+   best run: on both routed seeds the only endpoint under 0.5 ns is card
+   B's start phase, a fifteen-way comparison dividing a quasi-static
+   phase by twelve (3.45 ns of logic and 6.93 ns of routing on seed 1);
+   the next endpoints, the training control's enables from the core reset
+   copy, keep 0.965 and 0.807 ns. 79fb9f7 divides the start phase in two
+   registered stages and passes every top-level and unit test, the
+   four-state run and the planted faults; its routed runs had not finished
+   when this README was last updated. The routing time is the second
+   limit: on every run since the trainers, two of the four seeds took more
+   than two hours or did not finish, and router2 did not converge (36,000
+   to 39,000 overused wires after nine iterations). Next: routed runs of
+   79fb9f7, then less wire in the left region, for example the tap maps in
+   block RAM instead of registers.
 3. **I/O budgets rest partly on assumed figures.** The global clock network
    delay (assumed 1.0 to 3.0 ns), the board's flight times, the SPI
    master's setup and clock-to-output, the DELAYF step, the cards' and the
