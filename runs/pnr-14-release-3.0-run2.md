@@ -14,7 +14,7 @@ other seeds met" from `check_pnr.py 1 2`, run by hand). Seeds 3 and 4 were
 still routing when this record was last updated (below). `make pnr` runs
 its endpoint, crossing, hold and clock steps only once every seed has a
 report, so these were run by hand on seeds 1 and 2 with the same scripts
-and arguments. The pin delays (`io_delays.py`) were not run.
+and arguments, as were the pin delays (`io_delays.py`).
 
 | Seed | Core | Worst core setup slack | Eigen | clk_rx_a slack | clk_rx_b slack | SPI | nextpnr |
 |---|---|---|---|---|---|---|---|
@@ -64,6 +64,9 @@ skew: no violation. The largest skew tolerated on `clk_core` is 0.228 ns
 on both seeds (a covariance bank's write data from the other branch of
 one spine, as in release 2.0), 0.394 ns on every other clock. Use:
 52,999 of 83,640 TRELLIS_COMB (63%), 49,323 TRELLIS_FF, 146 DP16KD, 126
-MULT18X18D. The bitstreams pack.
+MULT18X18D. The bitstreams pack. The MISO register reaches its pin in
+1.423 to 1.791 ns on seed 1 (1.884 ns at d61bd14), inside the SPI budget
+of the I/O timing document, and the DELAYF inputs carry the load values
+11 and 29 on release 2.0's pins.
 
 ![placement of seed 1](pnr-14-placement-seed1.png)

@@ -61,7 +61,9 @@ updated, so the target had not ended (`runs/pnr-14-release-3.0-run2.md`).
   does not contain it.
 - Seeds 3 and 4 had not finished routing, so four reported seeds are
   missed again.
-- The pin delays of the routed seeds were not computed; hold with the
-  clock network's skew is not judged, as at release 2.0.
+- The pin delays, crossings, hold and clock checks of seeds 1 and 2 were
+  run by hand with `make pnr`'s scripts, since the target runs them only
+  once every seed has a report. Hold with the clock network's skew is not
+  judged, as at release 2.0.
 - As at d61bd14, the training tests judge kept points against eyes built
   from assumed figures, and the routed netlist is not simulated.
