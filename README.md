@@ -108,8 +108,9 @@ detector's rank flags kept beside its counters (24bb392,
 of core slack, and seeds 3 and 4 had not finished routing when this README
 was last updated. The one endpoint under 0.5 ns on both seeds is card B's
 start phase, which 79fb9f7 divides in two stages; every top-level and unit
-test, the four-state run and the planted faults pass on it, and its routed
-runs had not finished either. The commits after d4cc844 hold that change,
+test, the four-state run and the planted faults pass on it, and routed
+(not in a release run) it keeps 0.568, 1.182 and 0.270 ns on seeds 1, 3
+and 4 (`runs/pnr-15-start-phase.md`). The commits after d4cc844 hold that change,
 run records, documents and this README.
 
 Since release 2.0 both front-end links are trainable and testable on the
@@ -302,8 +303,11 @@ Each entry gives the figure, the cause and what was tried.
    the next endpoints, the training control's enables from the core reset
    copy, keep 0.965 and 0.807 ns. 79fb9f7 divides the start phase in two
    registered stages and passes every top-level and unit test, the
-   four-state run and the planted faults; its routed runs had not finished
-   when this README was last updated. The routing time is the second
+   four-state run and the planted faults. Routed outside a release run
+   (`runs/pnr-15-start-phase.md`), it keeps 0.568, 1.182 and 0.270 ns on
+   seeds 1, 3 and 4 (seed 2 unfinished after 2.1 hours of routing): the
+   start phase is gone, and seed 4 misses on the detector's slot
+   assignment with 8.25 ns of routing. The routing time is the second
    limit: on every run since the trainers, two of the four seeds took more
    than two hours or did not finish, and router2 did not converge (36,000
    to 39,000 overused wires after nine iterations). Next: routed runs of
