@@ -451,20 +451,41 @@ module band_detector
   logic [5:0]       new_mem [SLOTS];
   logic [5:0]       entry;
   logic             entry_valid;
-  logic [SLOTS-1:0] free_first, take_slot;
+  logic [SLOTS-1:0] take_slot;
   logic [4:0]       slot_data;
 
-  assign free_first = ~work_used & (work_used + 8'd1);
+  // The slot table's enables come from flip-flops only. A held band found by
+  // the scan keeps its slot one clock later (keep_slot, keep_band); the last
+  // of these lands in the first clock of ASSIGN, before the first entry. The
+  // free slots are taken lowest first, so the next one is kept as a one-hot
+  // (next_free) among the slots still open, loaded in that first clock.
+  logic [SLOTS-1:0] keep_slot, open_slots, next_free, open_start, open_after;
+  logic [4:0]       keep_band;
+  logic             assign_take;
 
-  always_comb begin
-    take_slot = '0;
-    slot_data = scan_band_late;
-    if (phase == SCAN) begin
-      if (scan_take && scan_cand && selected && scan_held) take_slot[scan_slot] = 1'b1;
+  assign assign_take = entry_valid && entry[5];
+  assign open_start  = ~(work_used | keep_slot);
+  assign open_after  = open_slots & ~next_free;
+  assign take_slot   = keep_slot | (assign_take ? next_free : '0);
+  assign slot_data   = assign_take ? entry[4:0] : keep_band;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      keep_slot  <= '0;
+      open_slots <= '0;
+      next_free  <= '0;
     end else begin
-      slot_data = entry[4:0];
-      if (entry_valid && entry[5]) take_slot = free_first;
+      keep_slot <= '0;
+      if (scan_take && scan_cand && selected && scan_held) keep_slot[scan_slot] <= 1'b1;
+      if (phase == ASSIGN && count == 8'd0) begin
+        open_slots <= open_start;
+        next_free  <= open_start & (~open_start + SLOTS'(1));
+      end else if (assign_take) begin
+        open_slots <= open_after;
+        next_free  <= open_after & (~open_after + SLOTS'(1));
+      end
     end
+    keep_band <= scan_band_late;
   end
 
   always_ff @(posedge clk) begin
@@ -488,7 +509,7 @@ module band_detector
       for (int s = 0; s < SLOTS; s++)
         if (take_slot[s]) begin
           work_used[s] <= 1'b1;
-          work_new[s]  <= phase == ASSIGN;
+          work_new[s]  <= assign_take;
           work_band[s] <= slot_data;
         end
     end
