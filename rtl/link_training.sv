@@ -214,13 +214,22 @@ module link_training #(
   // The map word is picked here, beside the trainer's map, so one word a
   // card crosses the die. Its inputs come from the rx domain and from the
   // SPI address, both still while a read can use them, so only map_valid is
-  // timed on the core clock.
+  // timed on the core clock. The address is taken into a register of its
+  // own beside the multiplexer, so only five wires come from the register
+  // file instead of an address net to every multiplexer input (the two most
+  // congested nets of the die). The register file gives the address in the
+  // request clock and takes the word two clocks later, so the word is still
+  // ready in time.
   logic [31:0] map_words [32];
+  logic [4:0]  map_index;
 
   always_comb
     for (int w = 0; w < 32; w++) map_words[w] = w < 20 ? map[32*w+:32] : '0;
 
-  always_ff @(posedge clk) map_word <= map_valid ? map_words[map_address] : '0;
+  always_ff @(posedge clk) begin
+    map_index <= map_address;
+    map_word  <= map_valid ? map_words[map_index] : '0;
+  end
 
   always_ff @(posedge clk)
     if (rst_device) manual_any <= 1'b0;

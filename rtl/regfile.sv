@@ -437,8 +437,9 @@ module regfile
   // which keeps these registers out of the main read multiplexer, and the
   // last clock picks the block. Address bits 6:3 tell the blocks apart (0x60
   // status and refusals, 0x68 and 0x70 pairs, 0xC0 and 0xC8 PRBS errors).
-  // A map word is picked beside its trainer and comes in through the status
-  // register, a clock after the request clock.
+  // A map word is picked beside its trainer from the address of the request
+  // clock, taken there into a register, and comes in through the status
+  // register two clocks after the request clock, in time for TRAIN_TAKE.
   logic train_capture;
   assign train_capture = request && state == IDLE && !req_write && train_window;
   assign map_address = req_address[4:0];
