@@ -241,6 +241,7 @@ module band_detector
   // decision sequencer
   typedef enum logic [2:0] {IDLE, ORDER, PRODUCT, CANDIDATE, SCAN, ASSIGN} phase_t;
   phase_t      phase;
+  logic        scan_first;
   logic [7:0]  count;
   logic [2:0]  round;
   logic        off_pass;
@@ -501,7 +502,7 @@ module band_detector
     entry       <= new_mem[count[2:0]];
     entry_valid <= phase == ASSIGN && count < 8'd8 && 6'(count) < ncand;
 
-    if (phase == SCAN && count == 8'd0) begin
+    if (scan_first) begin
       work_used <= '0;
       work_new  <= '0;
       for (int s = 0; s < SLOTS; s++) work_band[s] <= '0;
@@ -543,9 +544,13 @@ module band_detector
       zero_run    <= 1'b1;
       decided     <= 1'b0;
       noise_floor <= '0;
+      scan_first  <= 1'b0;
     end else begin
       if (boundary) decided <= 1'b0;
       count <= count + 8'd1;
+      // the first SCAN clock, from a register: it clears the slot table and
+      // the rank counters
+      scan_first <= phase == CANDIDATE && count == 8'd34 && off_pass;
 
       case (phase)
         IDLE: begin
@@ -630,7 +635,7 @@ module band_detector
       if (scan_take && scan_cand && !selected) unslotted_any <= 1'b1;
     end
 
-    if (phase == SCAN && count == 8'd0) begin
+    if (scan_first) begin
       next_forced_held <= '0;
       next_forced      <= nforced_held;
       next_held        <= nforced;

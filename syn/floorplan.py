@@ -3,10 +3,7 @@
 # Centre: projection and eigen solver. Right half: second corner turn,
 # synthesis and transmit, next to bank 3. The SPI port sits beside its pins
 # in bank 0, and the register file in a box around it at the top of the die,
-# so its read multiplexer and range checks stay short. The band detector has
-# a box of its own between the register file and the projector, so that its
-# slot table and rank counters stay within some 30 columns (unbounded, it
-# spread over 70 columns of the left region). Regions overlap on
+# so its read multiplexer and range checks stay short. Regions overlap on
 # purpose so the placer keeps room around the EBR and multiplier columns.
 
 import re
@@ -17,7 +14,6 @@ REGIONS = {
     "right": (56, 0, 126, 95),
     "spi": (44, 0, 76, 12),
     "control": (40, 0, 80, 28),
-    "detect": (52, 20, 84, 52),
 }
 
 UNITS = {
@@ -25,7 +21,7 @@ UNITS = {
     "analysis_a": "left",
     "analysis_b": "left",
     "turn_in": "left",
-    "detector": "detect",
+    "detector": "left",
     "covariance": "left",
     "projector": "centre",
     "eigen": "centre",
