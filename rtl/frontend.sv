@@ -484,7 +484,8 @@ module frontend
 
   for (genvar c = 0; c < 2; c++) begin : g_training
     link_training #(
-        .LOAD_DELAY(c == 0 ? LoadTapsA : LoadTapsB)
+        .LOAD_DELAY(c == 0 ? LoadTapsA : LoadTapsB),
+        .INVERT_INDEX(c == 1)
     ) training (
         .clk,
         .rst_device,

@@ -6,7 +6,9 @@
 // toggles restart with the rx domain, in RESTART, and the committed values
 // and status follow the device reset only.
 module link_training #(
-    parameter int LOAD_DELAY = 11
+    parameter int LOAD_DELAY = 11,
+    // 1 keeps the map index inverted (see the map word below)
+    parameter bit INVERT_INDEX = 1'b0
 ) (
     input  logic          clk,
     input  logic          rst_device,
@@ -219,7 +221,10 @@ module link_training #(
   // file instead of an address net to every multiplexer input (the two most
   // congested nets of the die). The register file gives the address in the
   // request clock and takes the word two clocks later, so the word is still
-  // ready in time.
+  // ready in time. One card keeps the index inverted: with equal inputs,
+  // synthesis would merge the two cards' index registers into one that
+  // drives both multiplexers.
+  localparam logic [4:0] INDEX_SENSE = {5{INVERT_INDEX}};
   logic [31:0] map_words [32];
   logic [4:0]  map_index;
 
@@ -227,8 +232,8 @@ module link_training #(
     for (int w = 0; w < 32; w++) map_words[w] = w < 20 ? map[32*w+:32] : '0;
 
   always_ff @(posedge clk) begin
-    map_index <= map_address;
-    map_word  <= map_valid ? map_words[map_index] : '0;
+    map_index <= map_address ^ INDEX_SENSE;
+    map_word  <= map_valid ? map_words[map_index ^ INDEX_SENSE] : '0;
   end
 
   always_ff @(posedge clk)
