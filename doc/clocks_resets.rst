@@ -525,6 +525,19 @@ bit is within its bound on both seeds.
      - 2.92 / 3.37
      - 18.33
 
+The tap map address is one more crossing, SPI to core, bundled with the
+request toggle like the other SPI address bits: from 8aa0de8 it ends at
+five index registers beside each card's map multiplexer (ten bits; card
+B's index is kept inverted so that synthesis keeps the two apart), taken
+on the edge on which the register file acts on the request, so its bound
+is the SPI bundle's two core periods (21.70 ns). In the third release run
+(``runs/pnr-16-release-3.0-run3.md``) its worst delay is 4.18, 5.46, 4.48
+and 3.96 ns on seeds 1 to 4. The crossing came with 2906cf1, which picks
+each card's map word beside its trainer: on d61bd14, the run of the
+tables above, the register file picked the word, so the maps crossed as
+96 bits a card and there was no address crossing. Since 2906cf1 the maps
+cross as 32 bits a card.
+
 The trainer's MOVE, DIRECTION and LOADN stay in the rx domain and are not
 crossings. The link I/O document says why their paths to the DELAYF need
 no timing of their own.

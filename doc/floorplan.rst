@@ -4,7 +4,7 @@ Floorplan
 The datapath runs from the front-end links on the left side of the die to
 the baseband link on the right, and the units are placed in that order.
 ``syn/floorplan.py`` runs as nextpnr's pre-place script and constrains
-the logic, LUT RAM, block RAM and multipliers of each unit to one of four
+the logic, LUT RAM, block RAM and multipliers of each unit to one of five
 regions. Three of them cover every row and a range of columns, and they
 overlap. The fourth is a small box at the top of the die for the SPI port,
 next to its pins in bank 0, and the fifth a larger box around it for the
@@ -85,8 +85,8 @@ Regions
 Use on the committed seed
 -------------------------
 
-The routed run is seed 1 of ``make release`` on a clean clone of d4cc844
-(``runs/pnr-14-release-3.0-run2.md``). ``scripts/floorplan_use.py``
+The routed run is seed 1 of ``make release`` on a clean clone of 8aa0de8
+(``runs/pnr-16-release-3.0-run3.md``). ``scripts/floorplan_use.py``
 counts the cells of each region's own units against the sites the region
 holds:
 
@@ -99,27 +99,27 @@ holds:
      - DP16KD
      - MULT18X18D
    * - left
-     - 25,750 of 53,720
-     - 25,546 of 53,720
+     - 25,785 of 53,720
+     - 25,595 of 53,720
      - 71 of 136
      - 68 of 102
    * - centre
-     - 10,928 of 51,000
+     - 10,947 of 51,000
      - 7,419 of 51,000
      - 10 of 128
      - 22 of 99
    * - right
-     - 8,228 of 46,920
+     - 8,214 of 46,920
      - 10,031 of 46,920
      - 22 of 112
      - 36 of 84
    * - spi
-     - 72 of 2,640
+     - 70 of 2,640
      - 159 of 2,640
      - none
      - 0 of 14
    * - control
-     - 3,395 of 8,200
+     - 3,194 of 8,200
      - 1,125 of 8,200
      - 0 of 18
      - 0 of 18
@@ -140,27 +140,27 @@ cell that sits there:
      - 65%
      - 62%
      - 74%
-     - 75%
+     - 76%
    * - centre
      - 65%
-     - 60%
-     - 70%
-     - 82%
+     - 61%
+     - 71%
+     - 81%
    * - right
      - 62%
      - 59%
-     - 71%
+     - 73%
      - 83%
    * - spi
-     - 71%
-     - 60%
+     - 73%
+     - 64%
      - none
      - 14%
    * - control
-     - 72%
-     - 65%
+     - 75%
+     - 66%
      - 61%
-     - 11%
+     - 22%
 
 The units without a region settled here:
 
@@ -172,24 +172,24 @@ The units without a region settled here:
      - Rows (median)
      - Block RAM
    * - capture buffer
-     - 6 to 120 (71)
-     - 6 to 70 (45)
+     - 8 to 120 (69)
+     - 18 to 73 (45)
      - 43
 
 The register file, with the training registers and error counters, has
-3,395 LUT4. Without a region it spread from column 7 to 77 and down to row
+3,194 LUT4. Without a region it spread from column 7 to 77 and down to row
 57 in release 3.0's first run (d61bd14, ``runs/pnr-11-release-3.0.md``),
 and its read word and range checks carried 6 to 8 ns of routing
 (``runs/pnr-12-delay-write.md``). In the control region it sits in columns
-39 to 80 and rows 2 to 28, and none of its paths is among the worst. The
-SPI port sits in columns 40 to 60 and rows 2 to 17.
+38 to 80 and rows 2 to 30. Its read word still ends seed 1's worst core
+path, from the front end's card offset, at 1.075 ns of slack. The SPI port
+sits in columns 45 to 64 and rows 4 to 15.
 
-Five constrained cells sit just outside their regions: two LUTs of the
-covariance accumulator in columns 83 and 84, one of the solver in column
-111, one of the register file in column 39 and one of the SPI port's
-address decode at X40/Y17. We take them to have been displaced by the
-placer's refinement, which checks the region only of the cell it moves
-(``runs/pnr-09-hold-skew.md``), but did not confirm it for these cells.
+Nineteen constrained cells sit just outside their regions, sixteen of
+the register file (as far down as row 30) and three of the SPI port. We
+take them to have been displaced by the placer's refinement, which checks
+the region only of the cell it moves (``runs/pnr-09-hold-skew.md``), but
+did not confirm it for these cells.
 
 To repeat the count on another routed design (it asks nextpnr-ecp5 for the
 device's sites, so the tool must be installed):
@@ -295,21 +295,34 @@ had just been merged:
      - every clock met on seeds 1 and 2 with 0.472 and 0.129 ns of core
        setup slack, seed 2 routed in 71 minutes
      - ``runs/pnr-14-release-3.0-run2.md``
+   * - a box for the band detector (columns 52 to 84, rows 20 to 52), on
+       d314ee1 and f6846c5
+     - the static placer's strict legalisation did not end on any of the
+       four seeds (stopped after 68 and 52 minutes, where it otherwise
+       takes seconds), so the box was taken out again
+     - ``runs/pnr-16-release-3.0-run3.md``
+   * - the regions of d4cc844 with the detector's slot enables from
+       flip-flops and the tap map address registered beside each card, on
+       8aa0de8
+     - every clock met on all four seeds with 1.075, 0.766, 0.318 and
+       1.612 ns of core setup slack, every seed routed in 49 to 106
+       minutes
+     - ``runs/pnr-16-release-3.0-run3.md``
 
 The regions otherwise stayed, and the failing paths were fixed in the RTL
 instead. Within a region the static placer spreads each unit over the
-whole area, as ``runs/pnr-03-endpoints.md`` found. On seed 1 of d4cc844
+whole area, as ``runs/pnr-03-endpoints.md`` found. On seed 1 of 8aa0de8
 the two analysis banks still cover columns 2 to 80 and rows 10 to 93
 between them.
 
 Placement
 ---------
 
-The picture is seed 1 of d4cc844. ``make pnr`` draws the same picture of
+The picture is seed 1 of 8aa0de8. ``make pnr`` draws the same picture of
 every routed seed (``placement.png`` in the seed's folder).
 
-.. image:: ../runs/pnr-14-placement-seed1.png
-   :alt: Placement of d4cc844, seed 1, one colour per unit
+.. image:: ../runs/pnr-16-placement-seed1.png
+   :alt: Placement of 8aa0de8, seed 1, one colour per unit
 
 Column 0 is on the left and row 0 at the top, four pixels a tile
 (``scripts/placement_png.py``). The colours are: front end red, analysis

@@ -94,23 +94,21 @@ inputs is unchanged.
 
 ## Release 3.0
 
-Release 3.0 has had two release runs, and neither met every target. The
-first, `make release` on a clean clone of d61bd14 with an empty `build/`
-(`runs/release-3.0.md`, `runs/pnr-11-release-3.0.md`), left 0.166 and
-0.088 ns of core setup slack and two seeds unrouted. The second, on
-d4cc844 (`runs/release-3.0-run2.md`, `runs/pnr-14-release-3.0-run2.md`),
-adds four timing changes without a change of behaviour: the delay write
-judged on its own (64d9b0a), the tap map word picked beside each trainer
-(2906cf1), the register file in a floorplan region of its own with the
-detector's rank flags kept beside its counters (24bb392,
-`runs/pnr-13-register-region.md`), and wider left and centre regions
-(d4cc844). It meets every clock on seeds 1 and 2 with 0.472 and 0.129 ns
-of core slack, and seeds 3 and 4 had not finished routing when this README
-was last updated. The one endpoint under 0.5 ns on both seeds is card B's
-start phase, which 79fb9f7 divides in two stages; every top-level and unit
-test, the four-state run and the planted faults pass on it, and routed
-(not in a release run) it keeps 0.568, 1.182 and 0.270 ns on seeds 1, 3
-and 4 (`runs/pnr-15-start-phase.md`). The commits after d4cc844 hold that change,
+Release 3.0 has had three release runs, and none met every target. The
+third, `make release` on a clean clone of 8aa0de8 with an empty `build/`
+(`runs/release-3.0-run3.md`, `runs/pnr-16-release-3.0-run3.md`), passes
+every check outside the routed runs, routes all four seeds and meets every
+clock on each, with 1.075, 0.766, 0.318 and 1.612 ns of core setup slack:
+the 0.5 ns aimed at is missed on seed 3 by 0.182 ns. 8aa0de8 is the
+second run's d4cc844 with timing changes and no change at the pins: card
+B's start phase in two registered stages (79fb9f7), the band detector's
+slot-table enables and first SCAN clock from flip-flops (d314ee1,
+ef5e155), and the tap map address taken into an index register beside
+each card's map multiplexer (f6846c5, 8aa0de8, crossing table 214254c).
+The earlier runs, on d61bd14 (`runs/release-3.0.md`,
+`runs/pnr-11-release-3.0.md`) and d4cc844 (`runs/release-3.0-run2.md`,
+`runs/pnr-14-release-3.0-run2.md`), left 0.166/0.088 and 0.472/0.129 ns
+on two seeds each and two seeds unrouted. The commits after 8aa0de8 hold
 run records, documents and this README.
 
 Since release 2.0 both front-end links are trainable and testable on the
@@ -140,97 +138,54 @@ The management processor trains a card in five steps:
 | 4 | For an error-rate test, clear PRBS_ERR, wait, and read PRBS_ERR. |
 | 5 | Switch the card back to normal data, then write LINK_TRAIN with the card's pattern-off bit. The link relocks within 1 ms at the same latency. |
 
-Met at release 3.0 (second run, d4cc844): every check of release 2.0 and
+Met at release 3.0 (third run, 8aa0de8): every check of release 2.0 and
 the training tests, bit exact with the model (53 top-level tests in CI and
 all 77 in the coverage build, 18 unit testbenches, the full-length run
 with both cards trained first), 97.4% line coverage of the RTL by the
 top-level testbench, the netlist smoke test, the four-state run, every
 planted fault caught (17, seven of them in the trainer, the pattern state,
 the training control and the receive constraints), the performance
-figures of release 2.0 unchanged, and every clock met on the committed
-seed 1 and on seed 2 with their bitstreams packed and every crossing bit
-within its bound.
+figures of release 2.0 unchanged, and every clock met on all four seeds
+with their bitstreams packed and every crossing bit within its bound.
 
-Open: the core keeps 0.472 ns (seed 1) and 0.129 ns (seed 2) of setup
-slack against the 0.5 ns aimed at, and seeds 3 and 4 were not reported, so
-the release's timing target is missed after three attempts (known issue
-2). The 45 dB reconstruction bar is missed on the two neighbours of a
-flagged band (31.3 dB). Hold against the clock network's skew is still
-not judged, the I/O budgets rest on marked assumptions, the trained
-sample point is off centre at tap steps far from the nominal 25 ps, and
-thirteen RTL lines are missed by the top-level tests and not waived. The
-known issues give each.
-
-## Release 2.0
-
-Release 2.0 is commit 70437b3. `make release` ran on a clean clone of it
-with an empty `build/` (`runs/release-2.0.md`, routed results in
-`runs/pnr-08-release-2.0.md`). The commits after 70437b3 add the run
-records, the documents' routed figures, the README and an update of the
-four-state run's bad-copy patch (a test input, `tests/cases/`); RTL,
-constraints, model and flow are those of 70437b3. Every check passed except
-the hold judgement, which has no skew figure to judge against, so the
-target ended with exit status 2. The same `make release` on a clean clone
-of 03746bf, whose commits since 70437b3 change documents, run records and
-`.ci/run` only, gave every figure again unchanged (`runs/release-2.0.md`,
-"Repeat on the final commit").
-
-Since release 1.0 the covariance accumulator forgets exponentially instead
-of summing each window (FORGET_SHIFT, default 9, a time constant of 512
-hops), the filter banks' window-tap block RAMs read through the DP16KD
-output register with the latency unchanged at 2,400 core clocks, the MISO
-register and its output enable are held in the `spi` region, the decision
-start is stated once (391 core clocks before the window boundary) and
-tested at that clock, and `make release` starts the routed runs as soon as
-synthesis ends.
-
-Met at release 2.0: every clock on all four seeds with at least 1.09 ns of
-core setup slack on every seed and the bitstreams packed, every clock
-crossing bit within its bound on every seed, a timing budget for every
-external interface, the fixed 200-sample latency, every top-level, unit
-and full-length test bit exact with the model, the performance bars of the
-specification with forgetting, 97.0% line coverage of the RTL by the
-top-level testbench, the netlist smoke test, the four-state run and every
-planted fault caught.
-
-Open: hold against the clock network's skew (no grade-7 figure to judge
-with, and every clock tolerates at least 0.228 ns), I/O budgets that rest
-on marked assumptions, five RTL lines that no test reaches and none waives,
-the 45 dB reconstruction bar missed next to a flagged band (31.3 dB), and
-figures that have no bar but are weak: 1.95 dB of loss inside a nulled band, no automatic flagging under strong
-wanted signals, a null four windows after a direction change and a
-returning card unnulled for two windows. The known issues give each.
-
-Release 1.0 is commit fe19a3b (`runs/release-1.0.md`,
-`runs/pnr-06-release.md`), with the block window.
+Open: the core keeps 0.318 ns of setup slack on seed 3 against the 0.5
+ns aimed at (1.075, 0.766 and 1.612 ns on the other seeds), so the
+release's timing target is missed after three attempts (known issue 2).
+The 45 dB reconstruction bar is missed on the two neighbours of a flagged
+band (31.3 dB). Hold against the clock network's skew is still not
+judged, the I/O budgets rest on marked assumptions, the trained sample
+point is off centre at tap steps far from the nominal 25 ps, and thirteen
+RTL lines are missed by the top-level tests and not waived. The known
+issues give each.
 
 ## Status
 
 Figures come from the run and commit named beside them. "Release run" is
-the second `make release` of 3.0, on d4cc844 (`runs/release-3.0-run2.md`,
-`runs/pnr-14-release-3.0-run2.md`); the first, on d61bd14, is in
-`runs/release-3.0.md` and `runs/pnr-11-release-3.0.md`. Figures outside
-the routed runs are the same in both. Where a figure changed since release 2.0
-(70437b3, `runs/release-2.0.md`), the release 2.0 figure follows it as
-"2.0:".
+the third `make release` of 3.0, on 8aa0de8 (`runs/release-3.0-run3.md`,
+`runs/pnr-16-release-3.0-run3.md`); the first two, on d61bd14 and
+d4cc844, are in `runs/release-3.0.md`, `runs/pnr-11-release-3.0.md`,
+`runs/release-3.0-run2.md` and `runs/pnr-14-release-3.0-run2.md`. Figures
+outside the routed runs are the same in all three unless given beside
+them. Where a figure changed since release 2.0 (70437b3,
+`runs/release-2.0.md`), the release 2.0 figure follows it as "2.0:".
 
 | Target | Bar | Figure | Met | Run, commit |
 |---|---|---|---|---|
-| Every clock on the LFE5U-85F | 92.16 MHz core, every clock met on the committed seed and at least one other, all four reported, no allow-fail option | met on seeds 1 and 2: core 96.36 (committed seed 1) and 93.27 MHz, eigen 65.61 and 79.97 MHz against 61.44, receive and SPI clocks met; seeds 3 and 4 not routed after about 2.6 hours (d61bd14: seeds 1 and 4 met at 93.60 and 92.92 MHz, 2 and 3 not routed; 2.0: all four met, core 108.10, 102.46, 105.85, 107.23 MHz) | no, two seeds not reported, known issue 2 | release run, d4cc844 |
-| Core setup margin | 0.5 ns or more on every seed | 0.472 ns (seed 1) and 0.129 ns (seed 2), one endpoint under 0.5 ns on each (d61bd14: 0.166 and 0.088 ns; 2.0: 1.599, 1.090, 1.403, 1.524 ns) | no, known issue 2 | release run, d4cc844 |
-| Hold, nextpnr | no violation | none printed on seeds 1 and 2, with the global clocks taken as skew free | yes | release run, d4cc844 |
-| Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated on `clk_core` 0.228 ns on seeds 1 and 2 (2.0: 0.363, 0.228, 0.228, 0.228), 0.394 ns on every other clock | not judged | release run, d4cc844 |
-| Clock crossings | every bit synchronized and bounded in the routed delays | 2,896 bits in 48 crossings (d61bd14: 3,076 in 47; 2.0: 1,780 in 29), the training commands, results, maps, map address, error counts and committed values among them, every bit at its synchronizer or bundled register and within its bound on seeds 1 and 2; tightest margin 7.86 ns (2.0: 6.43 ns) | yes on the routed seeds | release run, d4cc844 |
+| Every clock on the LFE5U-85F | 92.16 MHz core, every clock met on the committed seed and at least one other, all four reported, no allow-fail option | met on all four seeds: core 102.30 (committed seed 1), 99.17, 94.95 and 108.25 MHz, eigen 78.72, 70.34, 83.51 and 78.74 MHz against 61.44, receive and SPI clocks met; "committed seed 1 met, 3 of 3 other seeds met" (d4cc844: seeds 1 and 2 met at 96.36 and 93.27 MHz, 3 and 4 not routed; 2.0: all four met, core 108.10, 102.46, 105.85, 107.23 MHz) | yes | release run, 8aa0de8 |
+| Core setup margin | 0.5 ns or more on every seed | 1.075, 0.766, 0.318 and 1.612 ns; three endpoints under 0.5 ns on seed 3, the eigen crossing's set-apply enables (d4cc844: 0.472 and 0.129 ns; d61bd14: 0.166 and 0.088 ns; 2.0: 1.599, 1.090, 1.403, 1.524 ns) | no, seed 3, known issue 2 | release run, 8aa0de8 |
+| Hold, nextpnr | no violation | none printed on any of the four seeds, with the global clocks taken as skew free | yes | release run, 8aa0de8 |
+| Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated on `clk_core` 0.228 ns on all four seeds (2.0: 0.363, 0.228, 0.228, 0.228), on `clk_eigen` 0.228 ns on seed 1 and 0.394 ns on seeds 2 to 4, 0.394 ns on every other clock | not judged | release run, 8aa0de8 |
+| Clock crossings | every bit synchronized and bounded in the routed delays | 2,842 bits in 48 crossings (d4cc844: 2,896 in 48; d61bd14: 3,076 in 47; 2.0: 1,780 in 29), the training commands, results, maps, map address, error counts and committed values among them, every bit at its synchronizer or bundled register and within its bound on all four seeds; tightest margin 7.32 ns (2.0: 6.43 ns) | yes | release run, 8aa0de8 |
 | External interfaces | a timing budget for each, assumed figures marked | receive and transmit links (the receive link untrained and trained), SPI port, reference clock, reset, trigger and interrupt pins | yes, on marked assumptions | `doc/link_io.rst`, `doc/io_timing.rst` |
 | Every unit alone, out of context | about 123 MHz (eigen solver about 82 MHz) | every unit meets on seeds 1 to 3; the receive link with its trainer 146.5, 144.1 and 142.4 MHz | yes | `runs/ooc-*.md`; `runs/ooc-link-trainer.md`, 717fda3 |
-| Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,399.225 to 2,399.700 core clocks at the pins in the full-length run, unchanged across its relock (2,399.4549 and 2,399.3130 core clocks with the wander taken out on the two cards, before and after; 2.0: 2,400.4540 and 2,400.3120, see known issue 31) | yes | release run `make long`, d4cc844 |
-| RTL bit exact with the model | every output sample | 53 top-level tests bit exact at the pins in CI (2.0: 43) and all 77 in the coverage build (2.0: 52), 18 unit testbenches (2.0: 14), 61,417 words of the full-length run | yes | release run, d4cc844 |
-| Full-length run at the stated rates | 7.68 MS/s per antenna, 368.64 Mb/s per pair, 5.7 covariance updates a core clock | both cards trained with every pair skewed, then eight 1 ms windows bit exact; card rates within the wander's allowance, baseband rates within 0.01 ppm of the reference, 5.6667 updates a clock with eight slots against 5.6667 needed, no buffer over- or underflow | yes | release run `make long`, d4cc844 |
-| Relock after a clock loss | within 1 ms, same latency | card valid 9.46 us after its clock returned, on the committed delays, latency unchanged | yes | release run `make long`, d4cc844 |
-| Link training | every pair's kept point within the decision rule's bound of the eye centre, lags right, card back at the same latency and bit exact | met in `train_skew` (25 ps) and on card B, in `train_skew_step12` and `_step35`, and on all ten pairs of the full-length run (in the full-length run at 25 ps every kept tap is at most 0.71 taps from its eye centre on card A and 1.00 on card B, against bounds of 1.10 and 1.43 taps) | yes | release run `make coverage` and `make long`, d4cc844 |
-| Scan time | well under 1 ms | 394 us from the start write to busy clearing on card A (polled about once a microsecond); card B, read only after card A's results, clears within 433 us; the specification's worst case is 400.1 us | yes | release run `make long`, d4cc844 |
-| Untrained link | as release 2.0 | load values 11 and 29 reproduce release 2.0's words at the pins on every existing test; a skew the load values cannot capture gives errors untrained and is recovered by training (`train_untrained_fails`) | yes | release run, d4cc844 |
-| DR-20 to DR-24 | a test each | `train_error_rate`, `train_narrow_eye`, `train_frame_fail`, `train_skew*`, `train_abort`, `train_refused`, `train_repeat`, `train_switch_order`, the unit testbench of the decision | yes | release run, d4cc844 |
+| Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,399.225 to 2,399.700 core clocks at the pins in the full-length run, unchanged across its relock (2,399.4549 and 2,399.3130 core clocks with the wander taken out on the two cards, before and after; 2.0: 2,400.4540 and 2,400.3120, see known issue 31) | yes | release run `make long`, 8aa0de8 |
+| RTL bit exact with the model | every output sample | 53 top-level tests bit exact at the pins in CI (2.0: 43) and all 77 in the coverage build (2.0: 52), 18 unit testbenches (2.0: 14), 61,417 words of the full-length run | yes | release run, 8aa0de8 |
+| Full-length run at the stated rates | 7.68 MS/s per antenna, 368.64 Mb/s per pair, 5.7 covariance updates a core clock | both cards trained with every pair skewed, then eight 1 ms windows bit exact; card rates within the wander's allowance, baseband rates within 0.01 ppm of the reference, 5.6667 updates a clock with eight slots against 5.6667 needed, no buffer over- or underflow | yes | release run `make long`, 8aa0de8 |
+| Relock after a clock loss | within 1 ms, same latency | card valid 9.46 us after its clock returned, on the committed delays, latency unchanged | yes | release run `make long`, 8aa0de8 |
+| Link training | every pair's kept point within the decision rule's bound of the eye centre, lags right, card back at the same latency and bit exact | met in `train_skew` (25 ps) and on card B, in `train_skew_step12` and `_step35`, and on all ten pairs of the full-length run (in the full-length run at 25 ps every kept tap is at most 0.71 taps from its eye centre on card A and 1.00 on card B, against bounds of 1.10 and 1.43 taps) | yes | release run `make coverage` and `make long`, 8aa0de8 |
+| Scan time | well under 1 ms | 394 us from the start write to busy clearing on card A (polled about once a microsecond); card B, read only after card A's results, clears within 433 us; the specification's worst case is 400.1 us | yes | release run `make long`, 8aa0de8 |
+| Untrained link | as release 2.0 | load values 11 and 29 reproduce release 2.0's words at the pins on every existing test; a skew the load values cannot capture gives errors untrained and is recovered by training (`train_untrained_fails`) | yes | release run, 8aa0de8 |
+| DR-20 to DR-24 | a test each | `train_error_rate`, `train_narrow_eye`, `train_frame_fail`, `train_skew*`, `train_abort`, `train_refused`, `train_repeat`, `train_switch_order`, the unit testbench of the decision | yes | release run, 8aa0de8 |
 | Receive budget after training | margin each side | 0.805 ns at the nominal 25 ps step, 0.143 ns at 12.5 ps, 0.269 ns at 35 ps (0.801 ns with a whole eye), against 0.626 ns with the fixed taps | see known issue 27 | `doc/link_io.rst`, trained budget |
 | Reconstruction error, no band flagged | 45 dB below the signal, noise at -26 dBFS | 89.2 dB | yes | `make perf`, release run and 1001a80 |
 | Reconstruction error, unflagged bands not next to a flagged band | 45 dB, noise at -26 dBFS | 49.3 dB worst: 50.6 dB two bands away, 49.3 dB three or more away | yes | `make perf`, release run and 1001a80 |
@@ -245,11 +200,11 @@ the routed runs are the same in both. Where a figure changed since release 2.0
 | Card loss and return with an interferer | 25 dB on the remaining antennas, invalid antennas zero | 44.8 dB worst block mid-window, 46.0 dB at window boundaries, lost card all zero | yes | `make perf` and top-level `card_loss`, `forgetting_card_loss`, release run |
 | Direction change in a band that stays flagged | reported (no bar) | same slot, no fresh start; new direction 11.1, 21.0 and 29.9 dB in windows `k + 2` to `k + 4`, nulled to 25 dB from `k + 4` | - | `make perf` and top-level `forgetting_slot_keep`, release run |
 | Freed slot taken by another band | nulled from its first hand-over (DR-5) | starts fresh, 45.4 dB in window 5, two windows after the assignment | yes | `make perf` and top-level `forgetting_reassign`, release run |
-| Line coverage of the RTL by the top-level testbench | 90% | 97.4% (3,305 of 3,394 lines; 99.6% without the 76 waived); unit testbenches 91.0% (2.0: 97.0%, 2,641 of 2,722; units 95.9%) | yes | release run `make coverage`, d4cc844 |
-| Smoke test on the synthesized netlist | bit exact at the pins, fails on a bad netlist | bit exact, 4,746 words, without the accumulator's internal-probe checks; fails with one output LUT inverted | yes | release run `make netlist`, d4cc844; failure shown in `runs/netlist-smoke.md`, c341e0a |
-| Four-state run (Icarus) | no X or Z on a control output after reset | none on 92 control signals of the top level (d61bd14: 94; 2.0: 80), 104 unit signals (2.0: 90) and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, d4cc844; failure in `runs/release-2.0.md`, 1571828 |
-| Planted faults | every one caught | 17 of 17 (2.0: 10 of 10), among them three in the trainer, two in the supervisor's pattern state and training control and two in the receive constraints; one more row recorded as equivalent | yes | release run, d4cc844 |
-| Resources | the device | 52,999 of 83,640 logic cells (TRELLIS_COMB, 63%), 49,323 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D (2.0: 44,962 cells, 44,529 FF) | yes | release run, seed 1, d4cc844 |
+| Line coverage of the RTL by the top-level testbench | 90% | 97.4% (3,325 of 3,414 lines; 99.6% without the 76 waived); unit testbenches 91.1% (2,700 of 2,965) (2.0: 97.0%, 2,641 of 2,722; units 95.9%) | yes | release run `make coverage`, 8aa0de8 |
+| Smoke test on the synthesized netlist | bit exact at the pins, fails on a bad netlist | bit exact, 4,746 words, without the accumulator's internal-probe checks; fails with one output LUT inverted | yes | release run `make netlist`, 8aa0de8; failure shown in `runs/netlist-smoke.md`, c341e0a |
+| Four-state run (Icarus) | no X or Z on a control output after reset | none on 92 control signals of the top level (d61bd14: 94; 2.0: 80), 104 unit signals (2.0: 90) and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, 8aa0de8; failure in `runs/release-2.0.md`, 1571828 |
+| Planted faults | every one caught | 17 of 17 (2.0: 10 of 10), among them three in the trainer, two in the supervisor's pattern state and training control and two in the receive constraints; one more row recorded as equivalent | yes | release run, 8aa0de8 |
+| Resources | the device | 52,965 of 83,640 logic cells (TRELLIS_COMB, 63%), 49,372 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D (2.0: 44,962 cells, 44,529 FF) | yes | release run, seed 1, 8aa0de8 |
 | CI time | about 20 minutes, at most 180 | 14 min 17 s from a clean clone of febffd4 with an empty HOME while eight routed runs shared the machine: 454 model tests, 18 unit testbenches, 53 top-level tests, the four-state run and 17 planted faults (2.0: 6 min 50 s). Earlier clones took 13 min 10 s (0a90898), 12 min 27 s (b7d55b4) and 21 min 15 s (f17a81c, beside four routed runs and eight simulations) | yes | `.ci/run`, febffd4 |
 
 ## Known issues
@@ -266,10 +221,12 @@ Each entry gives the figure, the cause and what was tried.
    timing database has no delay class for any global wire or pip, and no
    copy of the ECP5 and ECP5-5G Family Data Sheet that we could search holds
    its switching tables. Hold is therefore reported as the largest skew each
-   clock tolerates: on `clk_core` 0.228 ns on seeds 1 and 2 (a covariance
-   bank's write data fed from the other branch of one spine), 0.394 ns on
-   every other clock (release run, `runs/pnr-14-release-3.0-run2.md`; on
-   d61bd14 0.394 ns on seed 1 and 0.228 ns on seed 4). A floorplan that keeps every register
+   clock tolerates: on `clk_core` 0.228 ns on all four seeds (a covariance
+   bank's write data fed from the other branch of one spine), on
+   `clk_eigen` 0.228 ns on seed 1 (a solver RAM input on the same spine)
+   and 0.394 ns on seeds 2 to 4, 0.394 ns on every other clock (release
+   run, `runs/pnr-16-release-3.0-run3.md`; on d61bd14 `clk_core` 0.394 ns
+   on seed 1 and 0.228 ns on seed 4). A floorplan that keeps every register
    driving a block RAM input out of the row above a block RAM row raised
    `clk_core` to 0.394, 0.391, 0.394 and 0.394 ns on the release 2.0
    netlist with at least 0.821 ns of core slack (`runs/pnr-09-hold-skew.md`),
@@ -277,42 +234,37 @@ Each entry gives the figure, the cause and what was tried.
    seed 4 (`runs/pnr-10-training-first.md`), so release 3.0 does not use
    it. With the figure, `make pnr HOLD_SKEW_NS=<figure>` judges every
    endpoint.
-2. **Core timing margin and routing time with the trainers (missed after
-   three attempts).** The release's target is 0.5 ns of core setup slack on
-   every seed with all four seeds reported. The best run, the second
-   release run on d4cc844, keeps 0.472 ns on seed 1 and 0.129 ns on seed
-   2, and seeds 3 and 4 were still routing after about 2.6 hours
-   (`runs/pnr-14-release-3.0-run2.md`; release 2.0: 1.599, 1.090, 1.403 and
-   1.524 ns, every seed routed in 42 to 51 minutes). The trainers, the
-   training registers and the tap maps added about 8,000 LUTs (63% of the
-   device's logic cells against 54%), most of it in the left region, and
-   both the slack and the routing time suffer from it. Three attempts,
-   each from the worst paths and congestion of the run before:
-   judging the delay write on its own (64d9b0a: 0.288, -0.193 and 1.408
-   ns on seeds 1 to 3, `runs/pnr-12-delay-write.md`, where the register
-   file's read word and range checks then had 6 to 8 ns of routing); the
-   register file in a region of its own with the tap map word picked beside
-   each trainer and the detector's rank flags (24bb392: seed 1 -0.290 ns on
-   card B's training control, the other seeds unrouted after 3.6 hours,
-   `runs/pnr-13-register-region.md`); and the left and centre regions
-   widened after a router2 congestion map showed the overused wires where
-   the two regions overlap (d4cc844, the figures above). What limits the
-   best run: on both routed seeds the only endpoint under 0.5 ns is card
-   B's start phase, a fifteen-way comparison dividing a quasi-static
-   phase by twelve (3.45 ns of logic and 6.93 ns of routing on seed 1);
-   the next endpoints, the training control's enables from the core reset
-   copy, keep 0.965 and 0.807 ns. 79fb9f7 divides the start phase in two
-   registered stages and passes every top-level and unit test, the
-   four-state run and the planted faults. Routed outside a release run
-   (`runs/pnr-15-start-phase.md`), it keeps 0.568, 1.182 and 0.270 ns on
-   seeds 1, 3 and 4 (seed 2 unfinished after 2.1 hours of routing): the
-   start phase is gone, and seed 4 misses on the detector's slot
-   assignment with 8.25 ns of routing. The routing time is the second
-   limit: on every run since the trainers, two of the four seeds took more
-   than two hours or did not finish, and router2 did not converge (36,000
-   to 39,000 overused wires after nine iterations). Next: routed runs of
-   79fb9f7, then less wire in the left region, for example the tap maps in
-   block RAM instead of registers.
+2. **Core timing margin with the trainers (missed after three
+   attempts).** The release's target is 0.5 ns of core setup slack on
+   every seed with all four seeds reported. The best run, the third
+   release run on 8aa0de8, routes all four seeds and keeps 1.075, 0.766,
+   0.318 and 1.612 ns (`runs/pnr-16-release-3.0-run3.md`; release 2.0:
+   1.599, 1.090, 1.403 and 1.524 ns), so seed 3 misses by 0.182 ns. The
+   trainers, the training registers and the tap maps added about 8,000
+   LUTs (63% of the device's logic cells against 54%), most of it in the
+   left region. Attempts, each from the worst paths and congestion of the
+   run before: judging the delay write on its own (64d9b0a: 0.288, -0.193
+   and 1.408 ns on seeds 1 to 3, `runs/pnr-12-delay-write.md`); the
+   register file in a region of its own with the tap map word picked
+   beside each trainer and the detector's rank flags (24bb392: seed 1
+   -0.290 ns, the other seeds unrouted after 3.6 hours,
+   `runs/pnr-13-register-region.md`); the left and centre regions widened
+   (d4cc844: 0.472 and 0.129 ns, two seeds unrouted,
+   `runs/pnr-14-release-3.0-run2.md`); card B's start phase in two stages
+   (79fb9f7: 0.568, 1.182 and 0.270 ns, `runs/pnr-15-start-phase.md`);
+   and the detector's slot-table enables from flip-flops with the tap map
+   address registered beside each card's multiplexer (8aa0de8, the figures
+   above). A floorplan box for the detector was tried and dropped, as the
+   static placer's legalisation did not end with it. The routing time, the
+   second limit of the earlier runs, is back to 49 to 106 minutes a seed
+   (release 2.0: 42 to 51). What limits the best run: the three endpoints
+   under 0.5 ns, all on seed 3, are the eigen crossing's set-apply enables,
+   where the detector's window number is compared with the pending set's
+   window and the result enables 65 registers (1.92 ns of logic and 8.62
+   ns of routing); the same path is seed 2's worst at 0.766 ns. Next: the
+   comparison made a hop ahead into one register, which needs the window
+   number's relation to the crossing's hop_ready kept exactly (it changes
+   on the same edge).
 3. **I/O budgets rest partly on assumed figures.** The global clock network
    delay (assumed 1.0 to 3.0 ns), the board's flight times, the SPI
    master's setup and clock-to-output, the DELAYF step, the cards' and the
@@ -327,9 +279,12 @@ Each entry gives the figure, the cause and what was tried.
    them the port would reach 47.1 MHz instead of 32.0 MHz for a 5 ns
    master (release run, seed 1). The MISO register and its output enable
    are held in the `spi` region by the floorplan script, but that did not
-   shorten the register-to-pin route: 1.884 ns on seed 1 against 1.671 ns
-   at release 1.0, so at 25 MHz a 5 ns master now has 4.4 ns of margin
-   instead of 4.6 ns.
+   shorten the register-to-pin route: 1.884 ns on seed 1 of d61bd14
+   against 1.671 ns at release 1.0, so at 25 MHz a 5 ns master had 4.4 ns
+   of margin instead of 4.6 ns. In the release run it is 2.045 ns on seed
+   1 (1.809 to 2.043 ns on seeds 2 to 4), which takes a further 0.16 ns
+   from that margin; the I/O timing document's budget still quotes
+   d61bd14.
 4. **The prototype's design search is not reproducible across
    floating-point environments.** `scripts/gen_prototype.py --search` (40
    random starts, BFGS and 1,000 reweighted Levenberg-Marquardt steps with
