@@ -262,9 +262,11 @@ Each entry gives the figure, the cause and what was tried.
    where the detector's window number is compared with the pending set's
    window and the result enables 65 registers (1.92 ns of logic and 8.62
    ns of routing); the same path is seed 2's worst at 0.766 ns. Next: the
-   comparison made a hop ahead into one register, which needs the window
-   number's relation to the crossing's hop_ready kept exactly (it changes
-   on the same edge).
+   comparison made a clock ahead into one register. The window number
+   changes on the same edge on which the crossing's hop_ready rises, so
+   that register has to be fed from the number the detector will take at
+   the boundary, with an arrival in the clock before the boundary taken
+   into account, and the hand-over must stay on the same hop.
 3. **I/O budgets rest partly on assumed figures.** The global clock network
    delay (assumed 1.0 to 3.0 ns), the board's flight times, the SPI
    master's setup and clock-to-output, the DELAYF step, the cards' and the
