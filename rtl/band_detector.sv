@@ -34,6 +34,8 @@ module band_detector
   output logic                               win_first,
   output logic                               win_last,
   output logic [15:0]                        win_number,
+  // the window number after the next boundary
+  output logic [15:0]                        win_number_next,
   output logic [3:0]                         win_iterations,
   output logic [11:0]                        win_hops,
   output logic [3:0]                         win_forget,
@@ -92,6 +94,7 @@ module band_detector
       win_first       <= 1'b0;
       win_last        <= 1'b0;
       window_count    <= '0;
+      win_number_next <= '0;
       win_iterations  <= 4'(ITER_DEFAULT);
       win_hops        <= 12'(WINDOW_DEFAULT);
       win_forget      <= 4'(FORGET_SHIFT_DEFAULT);
@@ -116,6 +119,7 @@ module band_detector
           win_hops       <= cfg_window_hops;
           win_forget     <= cfg_forget_shift;
           window_count   <= restart ? 32'd0 : window_count + 32'd1;
+          win_number_next <= restart ? 16'd1 : window_count[15:0] + 16'd2;
           win_first      <= 1'b1;
           win_last       <= cfg_window_hops == 12'd1;
           run_first      <= restart;

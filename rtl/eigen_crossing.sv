@@ -19,6 +19,7 @@ module eigen_crossing
   input  logic          hop_ready,
   input  logic          win_first,
   input  logic [15:0]   win_number,
+  input  logic [15:0]   win_number_next,
 
   output logic [7:0]    vec_valid,
   output logic [39:0]   vec_band,
@@ -193,6 +194,14 @@ module eigen_crossing
   logic        current_known;
   logic        handover_rst;
 
+  // Whether the pending set is due at the next window boundary, from a
+  // register. The window number changes on the edge on which hop_ready
+  // rises, so the comparison is made a clock ahead against the number the
+  // detector will take there, with a set arriving in that clock included.
+  // Only its value at a window's first hop_ready is used.
+  logic [15:0] apply_next;
+  logic        apply_due;
+
   assign handover_rst = rst || reset_now || !link_up;
 
   cdc_sync sync_req (.clk(clk), .rst(handover_rst), .d(req_toggle), .q(req_sync));
@@ -210,6 +219,10 @@ module eigen_crossing
     hop_ready_q  <= hop_ready;
     arrive_stale <= current_known && $signed(current_window - arrive_window) >= 16'sd2;
   end
+
+  assign apply_next = arrive && !arrive_stale ? arrive_window + 16'd2 : pending_apply;
+
+  always_ff @(posedge clk) apply_due <= apply_next == win_number_next;
 
   always_ff @(posedge clk) begin
     late_solve <= 1'b0;
@@ -274,7 +287,7 @@ module eigen_crossing
         end
         if (win_first) begin
           seen_first <= 1'b1;
-          if (pending_valid && pending_apply == win_number) begin
+          if (pending_valid && apply_due) begin
             active_valid     <= 1'b1;
             active_bank      <= pending_bank;
             active_mask      <= pending_mask;

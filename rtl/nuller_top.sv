@@ -226,7 +226,7 @@ module nuller_top
 
   // detector and window control
   logic              win_first, win_last;
-  logic [15:0]       win_number;
+  logic [15:0]       win_number, win_number_next;
   logic [3:0]        win_iterations;
   logic [11:0]       win_hops;
   logic [3:0]        win_forget;
@@ -248,6 +248,7 @@ module nuller_top
       .cfg_thresh_on(cfg_thresh_on), .cfg_thresh_off(cfg_thresh_off),
       .cfg_floor_rank(cfg_floor_rank), .cfg_force_on(cfg_force_on), .cfg_force_off(cfg_force_off),
       .win_first(win_first), .win_last(win_last), .win_number(win_number),
+      .win_number_next(win_number_next),
       .win_iterations(win_iterations), .win_hops(win_hops), .win_forget(win_forget),
       .slot_used(slot_used), .slot_new(slot_new), .slot_band(slot_band),
       .band_flagged(band_flagged), .band_unslotted(band_unslotted),
@@ -300,6 +301,7 @@ module nuller_top
       .eig_reset_cmd(cmd_eigen_reset), .eig_reset(eig_reset),
       .ro_data(ro_data), .ro_valid(ro_valid), .ro_ready(ro_ready),
       .hop_ready(hop_ready_copy[READY_EIGEN]), .win_first(win_first), .win_number(win_number),
+      .win_number_next(win_number_next),
       .vec_valid(vec_valid), .vec_band(vec_band), .vec_mask(vec_mask),
       .vec_rd_slot(vec_rd_slot), .vec_rd_ant(vec_rd_ant), .vec_rd_data(vec_rd_data),
       .late_solve(late_solve),
