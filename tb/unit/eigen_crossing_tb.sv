@@ -26,7 +26,7 @@ module eigen_crossing_tb;
   logic [107:0] ro_data;
   logic         ro_valid, ro_ready;
   logic         hop_ready = 1'b0, win_first = 1'b0;
-  logic [15:0]  win_number = '0;
+  logic [15:0]  win_number = '0, win_number_next = '0;
   logic [7:0]   vec_valid;
   logic [39:0]  vec_band;
   logic [127:0] vec_mask;
@@ -98,6 +98,8 @@ module eigen_crossing_tb;
         hop_ready  <= 1'b1;
         win_first  <= hop_count % WINDOW_HOPS == 0;
         win_number <= 16'(hop_count / WINDOW_HOPS);
+        if (hop_count % WINDOW_HOPS == 0)
+          win_number_next <= 16'(hop_count / WINDOW_HOPS + 1);
         hop_count  <= hop_count + 1;
       end
     end
