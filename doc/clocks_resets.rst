@@ -141,7 +141,8 @@ destination edges that the handshake needs:
   ``arrive_stale`` samples the window number on every core clock and is used
   on the clock after the synchronizer's second flop, so the set has one
   eigen and one core period (27.13 ns). The ``pending_*`` registers load a
-  clock later and get the same bound.
+  clock later and get the same bound, and so does ``apply_due``, which
+  takes the arriving set's window in that same clock (from 6f0eb28).
 
 The other bounds come from the sequences around them:
 

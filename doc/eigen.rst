@@ -178,7 +178,13 @@ copies them.
 The core holds at most one pending set and one active set. The set from
 window ``k`` becomes active at the ``hop_ready`` of the first hop of window
 ``k + 2``. If no set for ``k`` is pending then, ``late_solve`` pulses for one
-clock and the active set stays. A set that arrives after its hop is
+clock and the active set stays. Whether the pending set is due is compared
+a clock before that ``hop_ready``, against ``win_number_next`` and with a
+set arriving in that clock included, into one register (``apply_due``).
+The window number itself changes on the edge on which ``hop_ready``
+rises, and a comparison with it that enabled the 65 registers of the
+active set was the worst core path of seed 3 in the third release run of
+3.0 (``runs/pnr-16-release-3.0-run3.md``). A set that arrives after its hop is
 released at once and never shown. The presented outputs (``vec_valid``,
 ``vec_band``, ``vec_mask`` and the bank under ``vec_rd_*``) change only in
 the clock after a ``hop_ready``. A bank is handed back through its own
@@ -314,6 +320,9 @@ Ports
    * - ``hop_ready``, ``win_first``, ``win_number``
      - 1, 1, 16
      - hop pulse and window fields from the band detector
+   * - ``win_number_next``
+     - 16
+     - the window number of the next boundary, from the band detector
    * - ``vec_valid``, ``vec_band``, ``vec_mask``
      - 8, 40, 128
      - the set in force, the mask repeated per slot

@@ -180,6 +180,12 @@ The band detector owns window numbering and the slot table. With every
    * - ``win_number``
      - 16
      - window number of hop ``h``
+   * - ``win_number_next``
+     - 16
+     - window number that the next window boundary will present (0
+       before the first boundary after reset); it changes with
+       ``win_number``, so it is known a clock before the ``hop_ready``
+       of a window's first hop
    * - ``win_iterations``
      - 4
      - iteration count in force for the window
