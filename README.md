@@ -108,8 +108,16 @@ each card's map multiplexer (f6846c5, 8aa0de8, crossing table 214254c).
 The earlier runs, on d61bd14 (`runs/release-3.0.md`,
 `runs/pnr-11-release-3.0.md`) and d4cc844 (`runs/release-3.0-run2.md`,
 `runs/pnr-14-release-3.0-run2.md`), left 0.166/0.088 and 0.472/0.129 ns
-on two seeds each and two seeds unrouted. The commits after 8aa0de8 hold
-run records, documents and this README.
+on two seeds each and two seeds unrouted. After 8aa0de8, 6f0eb28 makes
+the eigen crossing's set-apply comparison a clock ahead, against a window
+number that the detector gives for the next boundary (bbd538a drives it in
+the crossing's unit testbench, bf6002b lists the new crossing
+destination). All 77 top-level tests, the 18 unit testbenches, the
+four-state run and the netlist crossing check pass on it; the planted
+faults, the full-length run, coverage and the netlist smoke test have not
+been run on it, as it has not been through a release run. Its routed runs
+are in known issue 2. The other
+commits after 8aa0de8 hold run records, documents and this README.
 
 Since release 2.0 both front-end links are trainable and testable on the
 boards. Every data and frame input has a DELAYF loaded with release 2.0's
@@ -261,12 +269,14 @@ Each entry gives the figure, the cause and what was tried.
    under 0.5 ns, all on seed 3, are the eigen crossing's set-apply enables,
    where the detector's window number is compared with the pending set's
    window and the result enables 65 registers (1.92 ns of logic and 8.62
-   ns of routing); the same path is seed 2's worst at 0.766 ns. Next: the
-   comparison made a clock ahead into one register. The window number
-   changes on the same edge on which the crossing's hop_ready rises, so
-   that register has to be fed from the number the detector will take at
-   the boundary, with an arrival in the clock before the boundary taken
-   into account, and the hand-over must stay on the same hop.
+   ns of routing); the same path is seed 2's worst at 0.766 ns. 6f0eb28
+   makes that comparison a clock ahead into one register (`apply_due`).
+   The window number changes on the same edge on which the crossing's
+   hop_ready rises, so the register compares against the number the
+   detector will take at the boundary (`win_number_next`), with a set
+   arriving in the clock before the boundary taken into account (known
+   issue 32). Its routed runs started at 18:56 UTC, outside a release run.
+   Next: a release run of it.
 3. **I/O budgets rest partly on assumed figures.** The global clock network
    delay (assumed 1.0 to 3.0 ns), the board's flight times, the SPI
    master's setup and clock-to-output, the DELAYF step, the cards' and the
@@ -486,6 +496,19 @@ Each entry gives the figure, the cause and what was tried.
     run, which cycles the links through pattern mode before aligning,
     against 2,400.4540 in release 2.0's), within the specification's 2,399
     to 2,401. It does not change across relocks after an alignment.
+32. **The eigen crossing's comparison a clock ahead is not fully
+    exercised (6f0eb28).** No test sends a vector set in the clock just
+    before a window boundary: with the arrival's bypass removed from
+    `apply_next`, the crossing's unit testbench still passed on six clock
+    phases, and on sixteen phases no arrival fell in that clock. The
+    bypass mirrors the load of `pending_apply` and was checked by reading
+    only. Nothing checks `win_number_next` against `win_number` (its
+    reset value 0 and the step to 1 at the first boundary are not
+    exercised, since no set can be pending there, and the unit testbench
+    never restarts its window count or uses a one-hop window), while the
+    late-solve count and the stale drop still compare with `win_number`,
+    so a detector that broke the "+1" relation would make the apply and
+    late paths disagree without an error.
 
 ## Tools
 
