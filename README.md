@@ -213,7 +213,7 @@ them. Where a figure changed since release 2.0 (70437b3,
 | Four-state run (Icarus) | no X or Z on a control output after reset | none on 92 control signals of the top level (d61bd14: 94; 2.0: 80), 104 unit signals (2.0: 90) and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, 8aa0de8; failure in `runs/release-2.0.md`, 1571828 |
 | Planted faults | every one caught | 17 of 17 (2.0: 10 of 10), among them three in the trainer, two in the supervisor's pattern state and training control and two in the receive constraints; one more row recorded as equivalent | yes | release run, 8aa0de8 |
 | Resources | the device | 52,965 of 83,640 logic cells (TRELLIS_COMB, 63%), 49,372 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D (2.0: 44,962 cells, 44,529 FF) | yes | release run, seed 1, 8aa0de8 |
-| CI time | about 20 minutes, at most 180 | 14 min 17 s from a clean clone of febffd4 with an empty HOME while eight routed runs shared the machine: 454 model tests, 18 unit testbenches, 53 top-level tests, the four-state run and 17 planted faults (2.0: 6 min 50 s). Earlier clones took 13 min 10 s (0a90898), 12 min 27 s (b7d55b4) and 21 min 15 s (f17a81c, beside four routed runs and eight simulations) | yes | `.ci/run`, febffd4 |
+| CI time | about 20 minutes, at most 180 | 13 min 16 s from a clean clone of 4f1529c with an empty HOME while four routed runs and the top-level simulations shared the machine (febffd4: 14 min 17 s beside eight routed runs): 454 model tests, 18 unit testbenches, 53 top-level tests, the four-state run and 17 planted faults (2.0: 6 min 50 s). Earlier clones took 13 min 10 s (0a90898), 12 min 27 s (b7d55b4) and 21 min 15 s (f17a81c, beside four routed runs and eight simulations) | yes | `.ci/run`, 4f1529c |
 
 ## Known issues
 
