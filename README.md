@@ -275,8 +275,13 @@ Each entry gives the figure, the cause and what was tried.
    hop_ready rises, so the register compares against the number the
    detector will take at the boundary (`win_number_next`), with a set
    arriving in the clock before the boundary taken into account (known
-   issue 32). Its routed runs started at 18:56 UTC, outside a release run.
-   Next: a release run of it.
+   issue 32). Routed outside a release run (`runs/pnr-17-eigen-window.md`),
+   it moves the crossing's apply paths to 3.757 ns of slack or more on
+   seed 2, but that seed keeps only 0.200 ns, now on a copy of the core
+   reset into the enables of card A's committed delays in the training
+   control (8.94 ns of routing), and seeds 1, 3 and 4 had not finished
+   routing after about 95 minutes when the runs were stopped. Next: that
+   reset path, then a release run.
 3. **I/O budgets rest partly on assumed figures.** The global clock network
    delay (assumed 1.0 to 3.0 ns), the board's flight times, the SPI
    master's setup and clock-to-output, the DELAYF step, the cards' and the
