@@ -555,7 +555,8 @@ release (``rtl/reset_sync.sv``). rst_n and loss of PLL lock reset every
 domain. The specification gives what a reset of each domain alone does.
 
 The core reset reaches about 5,000 registers in every part of the die, so
-its last register is copied once per unit (``rtl/fanout_reg.sv``). All
+its last register is copied once per unit, and once more for each card's
+training control (``rtl/fanout_reg.sv``). All
 copies take the same input on the same clock, so every unit enters and
 leaves reset on the same edge as with one register. The copies are
 instantiated as ``TRELLIS_FF`` primitives in synthesis, because Yosys merges
@@ -572,8 +573,9 @@ identical registers back into one.
      - two core clocks after both clear
    * - ``rst_core``
      - device reset, or the core soft reset bit for 31 core clocks
-     - one core clock after its source, in fifteen register copies, one per
-       unit and one for the top level
+     - one core clock after its source, in seventeen register copies, one
+       per unit, one for the top level and one for each card's training
+       control
    * - ``rst_eigen``
      - device reset, core reset, or the eigen reset pulse from the
        crossing, stretched to 31 core clocks

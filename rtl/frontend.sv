@@ -13,6 +13,10 @@ module frontend
 ) (
     input  logic         clk,
     input  logic         rst,
+    // The same core reset, from copies of their own for the two cards'
+    // training controls: the copy that drives the rest of the front end
+    // reaches too far to feed their committed-delay enables in one clock.
+    input  logic [1:0]   rst_training,
     input  logic         rst_device,
 
     // front-end pins, LVDS25 true sides
@@ -489,7 +493,7 @@ module frontend
     ) training (
         .clk,
         .rst_device,
-        .rst,
+        .rst(rst_training[c]),
         .pattern_mode(pattern_mode[c] && !pattern_off[c]),
         .in_pattern(in_pattern[c]),
         .in_restart(in_restart[c]),

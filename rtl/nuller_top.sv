@@ -33,7 +33,8 @@ module nuller_top
   localparam int RESET_TOP = 0, RESET_FRONTEND = 1, RESET_ANALYSIS_A = 2, RESET_ANALYSIS_B = 3,
                  RESET_TURN_IN = 4, RESET_DETECTOR = 5, RESET_COVARIANCE = 6, RESET_EIGEN = 7,
                  RESET_PROJECTOR = 8, RESET_TURN_OUT = 9, RESET_SYNTHESIS_A = 10, RESET_SYNTHESIS_B = 11,
-                 RESET_TRANSMITTER = 12, RESET_CAPTURE = 13, RESET_REGISTERS = 14, RESET_COPIES = 15;
+                 RESET_TRANSMITTER = 12, RESET_CAPTURE = 13, RESET_REGISTERS = 14,
+                 RESET_TRAINING_A = 15, RESET_TRAINING_B = 16, RESET_COPIES = 17;
   logic [RESET_COPIES-1:0] rst_core;
   logic rst_device_core, rst_eigen, rst_rx_a, rst_rx_b;
   // the lock reaches the datapath through the device reset; the transmit
@@ -134,6 +135,7 @@ module nuller_top
   frontend #(.COPIES(3)) frontend (
       .clk(clk_core),
       .rst(rst_core[RESET_FRONTEND]),
+      .rst_training({rst_core[RESET_TRAINING_B], rst_core[RESET_TRAINING_A]}),
       .rst_device(rst_device_core),
       .fea_data_p(fea_data_p),
       .fea_frame_p(fea_frame_p),

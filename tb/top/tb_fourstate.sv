@@ -273,7 +273,7 @@ module tb_fourstate;
   endtask
 
   always @(negedge dut.clk_core)
-    if (core_checked && dut.rst_core === 15'd0) take_sample(1'b0, {`CORE_SIGNALS 1'b0});
+    if (core_checked && dut.rst_core === '0) take_sample(1'b0, {`CORE_SIGNALS 1'b0});
 
   always @(negedge dut.clk_eigen)
     if (core_checked && dut.rst_eigen === 1'b0) take_sample(1'b1, {`EIGEN_SIGNALS 1'b0});
@@ -353,7 +353,7 @@ module tb_fourstate;
     // a reset pulse that spans the PLL lock, as a board supervisor gives
     #100 rst_n = 1'b0;
     #2000 rst_n = 1'b1;
-    wait (dut.rst_core === 15'd0);
+    wait (dut.rst_core === '0);
     @(negedge dut.clk_core);
     pins_checked = 1'b1;
     core_checked = 1'b1;
@@ -405,8 +405,8 @@ module tb_fourstate;
     // eigen reset and both link resets, then a core soft reset
     spi_write(15'h0002, 32'h0000000E);
     spi_write(15'h0002, 32'h00000001);
-    wait (dut.rst_core !== 15'd0);
-    wait (dut.rst_core === 15'd0);
+    wait (dut.rst_core !== '0);
+    wait (dut.rst_core === '0);
     repeat (200) @(posedge dut.clk_core);
     expect_read(15'h0000, 32'hFFFFFFFF, 32'h4E554C4C);
 

@@ -206,6 +206,7 @@ module link_tb;
   frontend dut (
       .clk,
       .rst,
+      .rst_training({2{rst}}),
       .fea_data_p(card_data[0]),
       .fea_frame_p(card_frame[0]),
       .feb_data_p(card_data[1]),
