@@ -74,7 +74,7 @@ module band_detector_tb
   logic [127:0]         cfg;
 
   logic                 win_first, win_last;
-  logic [15:0]          win_number;
+  logic [15:0]          win_number, win_number_next;
   logic [3:0]           win_iterations, win_forget;
   logic [SLOTS-1:0]     slot_used, slot_new;
   logic [5*SLOTS-1:0]   slot_band;
@@ -88,7 +88,7 @@ module band_detector_tb
     .cfg_window_hops(cfg[123:112]), .cfg_iterations(cfg[107:104]), .cfg_forget_shift(cfg[111:108]),
     .cfg_thresh_on(cfg[103:88]), .cfg_thresh_off(cfg[87:72]), .cfg_floor_rank(cfg[69:64]),
     .cfg_force_on(cfg[63:32]), .cfg_force_off(cfg[31:0]),
-    .win_first, .win_last, .win_number, .win_iterations, .win_forget, .slot_used, .slot_new, .slot_band,
+    .win_first, .win_last, .win_number, .win_number_next, .win_iterations, .win_forget, .slot_used, .slot_new, .slot_band,
     .band_flagged, .band_unslotted, .noise_floor, .band_energy, .window_count,
     .unslotted_event, .new_band_event, .decision_late
   );
@@ -145,16 +145,68 @@ module band_detector_tb
     checked++;
   endtask
 
+  // window numbering against its announcement, every clock
+  // Each boundary must present the number that win_number_next held in the
+  // clock before it, and inside a run the announcement is the present window
+  // plus one. Before the first boundary after a reset both are 0.
+  logic        reset_sampled = 1'b0, hop_sampled = 1'b0, in_run = 1'b0, numbering_on = 1'b0;
+  logic [15:0] last_number, last_next;
+  int          number_checks = 0, number_boundaries = 0, number_restarts = 0, number_resets = 0;
+
+  int          number_errors = 0;
+
+  task automatic number_error(input string what);
+    if (number_errors++ < 10)
+      $display("window numbering at %0t: %s (number %0d, next %0d, before them %0d and %0d)",
+               $time, what, win_number, win_number_next, last_number, last_next);
+    errors++;
+  endtask
+
+  always @(posedge clk) begin
+    if (!numbering_on) begin
+      // outputs are unknown until the first reset clock
+    end else if (reset_sampled) begin
+      if (win_number_next !== 16'd0 || win_number !== 16'd0)
+        number_error("not 0 after a reset clock");
+      in_run <= 1'b0;
+      number_resets++;
+    end else if (hop_sampled && win_first) begin
+      if (win_number !== last_next)
+        number_error("boundary presents another number than the one announced");
+      if (win_number_next !== win_number + 16'd1)
+        number_error("announcement after a boundary is not the window plus one");
+      if (!in_run) begin
+        if (win_number !== 16'd0) number_error("first boundary after a reset is not window 0");
+        number_restarts++;
+      end
+      in_run <= 1'b1;
+      number_boundaries++;
+    end else begin
+      if (win_number !== last_number || win_number_next !== last_next)
+        number_error("numbering moved between boundaries");
+      if (in_run ? win_number_next !== win_number + 16'd1 : win_number_next !== 16'd0)
+        number_error(in_run ? "announcement is not the window plus one" : "announcement before the first boundary is not 0");
+    end
+    number_checks += int'(numbering_on);
+    numbering_on  <= numbering_on || rst;
+    reset_sampled <= rst;
+    hop_sampled   <= hop_next && !rst;
+    last_number   <= win_number;
+    last_next     <= win_number_next;
+  end
+
   // Outside three clocks either side of hop 0's input the overrides read
   // every band forced on, which window 0 must not see.
   logic [127:0] cfg_away;
 
-  initial begin
-    hop_next = 1'b0; next_hop = '0; input_hop_start = 1'b0;
-    energy_rd = 1'b0; energy_band = '0; p_rd_vec = '0;
-    wait (hops > 0);
-    cfg_away = {cfg_mem[0][127:64], 32'hFFFFFFFF, 32'h0};
+  // The scenario runs twice, with a core reset between the passes in the
+  // middle of a window, so the second pass restarts the window count from a
+  // non-zero number and must match the model again.
+  localparam int PASSES = 2;
+
+  task automatic run_pass();
     cfg = cfg_away;
+    hop_next = 1'b0; input_hop_start = 1'b0; energy_rd = 1'b0;
     repeat (10) @(posedge clk);
     rst <= 1'b0;
     repeat (142) @(posedge clk);
@@ -188,21 +240,41 @@ module band_detector_tb
         @(posedge clk);
       end
     end
+    hop_next <= 1'b0;
+    input_hop_start <= 1'b0;
+    energy_rd <= 1'b0;
     repeat (10) @(posedge clk);
-    if (checked != hops) fail($sformatf("time-out: %0d of %0d hops checked", checked, hops));
-    if (boundaries != decisions) fail($sformatf("%0d boundaries, want %0d", boundaries, decisions));
+    rst <= 1'b1;
+  endtask
+
+  initial begin
+    hop_next = 1'b0; next_hop = '0; input_hop_start = 1'b0;
+    energy_rd = 1'b0; energy_band = '0; p_rd_vec = '0;
+    wait (hops > 0);
+    cfg_away = {cfg_mem[0][127:64], 32'hFFFFFFFF, 32'h0};
+    for (int pass = 0; pass < PASSES; pass++) begin
+      if (pass > 0 && win_number_next === 16'd0)
+        fail("the second pass would not start from a non-zero window announcement");
+      run_pass();
+    end
+    repeat (2) @(posedge clk);
+    if (checked != PASSES * hops) fail($sformatf("time-out: %0d of %0d hops checked", checked, PASSES * hops));
+    if (boundaries != PASSES * decisions) fail($sformatf("%0d boundaries, want %0d", boundaries, PASSES * decisions));
     if (late != 0) fail($sformatf("%0d decisions late", late));
-    if (errors != 0) fail($sformatf("%0d mismatches", errors));
-    $display("PASS band_detector_tb: %0d hops, %0d decisions, %0d unslotted reports, %0d new band reports",
-             hops, decisions, unslotted_events, new_band_events);
+    if (number_restarts != PASSES || number_boundaries != PASSES * decisions || number_resets < PASSES * 10)
+      fail($sformatf("window numbering saw %0d restarts, %0d boundaries and %0d reset clocks, want %0d, %0d and at least %0d",
+                     number_restarts, number_boundaries, number_resets, PASSES, PASSES * decisions, PASSES * 10));
+    if (errors != 0) fail($sformatf("%0d mismatches, %0d of them in window numbering", errors, number_errors));
+    $display("PASS band_detector_tb: %0d passes of %0d hops, %0d decisions, %0d unslotted reports, %0d new band reports, window numbering checked on %0d clocks",
+             PASSES, hops, decisions, unslotted_events, new_band_events, number_checks);
     $finish;
   end
 
   // nothing may stop the run from ending
   initial begin
     wait (hops > 0);
-    repeat ((hops + 10) * CLOCKS_PER_HOP + 1000) @(posedge clk);
-    fail($sformatf("time-out after %0d of %0d hops", checked, hops));
+    repeat (PASSES * ((hops + 10) * CLOCKS_PER_HOP + INPUT_LEAD + 1000)) @(posedge clk);
+    fail($sformatf("time-out after %0d of %0d hops", checked, PASSES * hops));
   end
 
 endmodule

@@ -1,24 +1,65 @@
-// Core/eigen crossings with unrelated clock phases: readout words, vector sets, late sets and
-// the eigen reset
+// Core/eigen crossings with unrelated clock phases: readout words, vector sets, late sets, sets
+// arriving next to a window boundary and the eigen reset
 `timescale 1ns / 1ps
 module eigen_crossing_tb;
   import nuller_pkg::*;
 
   localparam int WINDOW_HOPS = 24;
-  localparam int WINDOWS     = 40;
   localparam int MAX_WINDOW  = 4096;
 
+  // Window-edge cases: the set of window EDGE_FIRST + i reaches the core
+  // edge_offset_of(i) clocks from the hop_ready of the first hop of its apply
+  // window, with the toggle edge edge_phase_of(i) ns ahead of the core edge
+  // that samples it.
+  localparam int EDGE_FIRST = 40;
+  localparam int EDGE_CASES = 15;
+  localparam int EDGE_NONE  = 1000;
+  localparam int WINDOWS    = EDGE_FIRST + EDGE_CASES + 3;
+
+  function automatic int edge_offset_of(input int i);
+    return i % 5 - 3;
+  endfunction
+  function automatic realtime edge_phase_of(input int i);
+    return 0.4 + 5.0 * (i / 5);
+  endfunction
+
   // clocks, the eigen period is not exactly 1.5 core periods so the phase slides
+  localparam realtime CORE_HALF = 5.4253;
+  localparam realtime EIG_HALF  = 8.1381;
+
   logic clk = 1'b0, eig_clk = 1'b0;
   realtime eig_phase;
-  always #5.4253 clk = ~clk;
+  always #(CORE_HALF) clk = ~clk;
+
+  // An edge case moves the eigen clock once. The low phase is stretched so
+  // that the next rising edge lands at placed_edge_at, and that edge is
+  // marked for the stand-in solver with placed_edge.
+  realtime placed_edge_at = 0.0;
+  bit      placed_edge = 1'b0;
+  int      placement_errors = 0;
+
   initial begin
     int seed;
+    realtime gap;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     eig_phase = ((seed * 7919) % 16276) / 1000.0;
     $display("eigen clock phase %0.3f ns", eig_phase);
     #(eig_phase);
-    forever #8.1381 eig_clk = ~eig_clk;
+    forever begin
+      #(EIG_HALF) eig_clk = 1'b1;
+      #(EIG_HALF) eig_clk = 1'b0;
+      placed_edge = 1'b0;
+      if (placed_edge_at > 0.0) begin
+        gap = placed_edge_at - $realtime - EIG_HALF;
+        if (gap < 0.0) begin
+          $display("ERROR: eigen edge for %0.3f ns asked for too late, at %0.3f ns", placed_edge_at, $realtime);
+          placement_errors++;
+        end else
+          #(gap);
+        placed_edge_at = 0.0;
+        placed_edge    = 1'b1;
+      end
+    end
   end
 
   logic         rst = 1'b1;
@@ -82,6 +123,8 @@ module eigen_crossing_tb;
   bit skipped [MAX_WINDOW];
   int readout_length [MAX_WINDOW];
   int reset_effective [$];
+  bit held [MAX_WINDOW];
+  int edge_offset [MAX_WINDOW];
 
   logic        ro_busy = 1'b0;
   logic [15:0] ro_window;
@@ -151,7 +194,7 @@ module eigen_crossing_tb;
   //--------------------------------------------------------------------------------------------
   // eigen side: stand-in solver
 
-  typedef enum logic [1:0] {S_RECEIVE, S_SOLVE, S_WRITE, S_DONE} stand_t;
+  typedef enum logic [2:0] {S_RECEIVE, S_SOLVE, S_WRITE, S_DONE, S_HOLD} stand_t;
   stand_t      stand;
   logic [15:0] stand_window;
   int          stand_count, stand_length, stand_wait, write_index;
@@ -216,8 +259,10 @@ module eigen_crossing_tb;
             vw_ant  <= 4'(write_index % 16);
             vw_data <= data_of(stand_window, 7'(write_index));
             write_index <= write_index + 1;
-            if (write_index == 127) stand <= S_DONE;
+            if (write_index == 127) stand <= held[stand_window] ? S_HOLD : S_DONE;
           end
+        S_HOLD:
+          if (placed_edge) stand <= S_DONE;
         default: begin
           set_done   <= 1'b1;
           set_valid  <= valid_of(stand_window);
@@ -253,7 +298,8 @@ module eigen_crossing_tb;
         m = int'(win_number) - 2;
         s = readout_start[m];
         if (s >= 0 && s >= e && s < cycle) begin
-          if (slow[m] || skipped[m]) lates_expected++;
+          if (slow[m] || skipped[m] || (edge_offset[m] != EDGE_NONE && edge_offset[m] >= 0))
+            lates_expected++;
           else begin
             expected_active = m;
             sets_applied++;
@@ -324,12 +370,123 @@ module eigen_crossing_tb;
     reset_offset.push_back(offset);
   endtask
 
+  //--------------------------------------------------------------------------------------------
+  // window-edge cases
+
+  // where each set's request reached the core, its arrival and its bank's release
+  int  request_cycle [MAX_WINDOW], arrive_cycle [MAX_WINDOW], arrive_bank [MAX_WINDOW];
+  int  boundary_cycle [MAX_WINDOW];
+  int  release_cycle [2] = '{-1, -1};
+  bit  request_waiting = 1'b0;
+  logic [1:0] release_last = '0;
+  int  late_cycle = -1;
+
+  always @(posedge clk) begin
+    request_waiting <= dut.req_sync != dut.req_seen;
+    if (!rst && dut.req_sync != dut.req_seen && !request_waiting && dut.arrive_window < MAX_WINDOW)
+      request_cycle[dut.arrive_window] = cycle;
+    if (!rst && dut.arrive && dut.arrive_window < MAX_WINDOW) begin
+      arrive_cycle[dut.arrive_window] = cycle;
+      arrive_bank[dut.arrive_window]  = int'(dut.arrive_bank);
+    end
+    for (int b = 0; b < 2; b++)
+      if (dut.release_toggle[b] != release_last[b]) release_cycle[b] = cycle;
+    release_last <= dut.release_toggle;
+    if (!rst && hop_ready && win_first)
+      boundary_cycle[win_number] = cycle;
+    if (late_solve)
+      late_cycle = cycle;
+  end
+
+  int edge_checked = 0;
+
+  task automatic edge_error(input int k, input string what);
+    $display("ERROR: window-edge case, set %0d (offset %0d): %s", k, edge_offset[k], what);
+    errors++;
+  endtask
+
+  // The request toggle moves three eigen edges after the placed edge, because
+  // the stand-in raises set_done on the next edge and the crossing flips the
+  // toggle a clock after it takes set_done. The core's first synchronizer
+  // flop takes the toggle two core edges before the clock of arrival.
+  initial begin
+    int k, boundary, target;
+    bit in_time, shown, late;
+    string outcome;
+    realtime last_edge, core_period, capture;
+    for (int w = 0; w < MAX_WINDOW; w++) begin
+      request_cycle[w]  = -1;
+      arrive_cycle[w]   = -1;
+      arrive_bank[w]    = -1;
+      boundary_cycle[w] = -1;
+    end
+    wait (first_hop_cycle >= 0);
+    @(posedge clk);
+    last_edge = $realtime;
+    @(posedge clk);
+    core_period = $realtime - last_edge;
+
+    for (int i = 0; i < EDGE_CASES; i++) begin
+      k        = EDGE_FIRST + i;
+      boundary = first_hop_cycle + (k + 2) * WINDOW_HOPS * CLOCKS_PER_HOP;
+      target   = boundary + edge_offset[k];
+      in_time  = edge_offset[k] < 0;
+
+      // place the set
+      while (cycle < target - 12) @(posedge clk);
+      if (cycle != target - 12 || stand != S_HOLD || stand_window != 16'(k)) begin
+        edge_error(k, $sformatf("set not held at clock %0d (stand-in in state %s for window %0d)",
+                                cycle, stand.name(), stand_window));
+        placement_errors++;
+      end
+      capture = $realtime + (target - 2 - cycle) * core_period - edge_phase_of(i);
+      placed_edge_at = capture - 6.0 * EIG_HALF;
+
+      // where it landed
+      while (cycle < boundary + 5) @(posedge clk);
+      if (boundary_cycle[k + 2] != boundary)
+        edge_error(k, $sformatf("window %0d started in clock %0d, expected %0d", k + 2,
+                                boundary_cycle[k + 2], boundary));
+      if (request_cycle[k] != target) begin
+        edge_error(k, $sformatf("request reached the core in clock %0d, intended %0d (boundary %0d)",
+                                request_cycle[k], target, boundary));
+        placement_errors++;
+      end
+      if (in_time && arrive_cycle[k] != target) begin
+        edge_error(k, $sformatf("arrival in clock %0d, intended %0d", arrive_cycle[k], target));
+        placement_errors++;
+      end
+
+      // outcome
+      shown = vec_valid === valid_of(16'(k)) && vec_band === band_of(16'(k))
+              && vec_mask === {8{mask_of(16'(k))}};
+      late  = late_cycle > boundary && late_cycle <= boundary + 4;
+      if (in_time && !shown) edge_error(k, $sformatf("set not presented in window %0d", k + 2));
+      if (!in_time && shown) edge_error(k, $sformatf("late set presented in window %0d", k + 2));
+      if (in_time && late) edge_error(k, "late_solve pulsed for a set that arrived in time");
+      if (!in_time && !late) edge_error(k, "no late_solve for a set that arrived after its hop");
+      if (!in_time && (arrive_cycle[k] < 0 || arrive_bank[k] < 0 || release_cycle[arrive_bank[k]] < arrive_cycle[k]
+                       || release_cycle[arrive_bank[k]] > arrive_cycle[k] + 2))
+        edge_error(k, $sformatf("late set arriving in clock %0d not released at once (bank %0d, last release in clock %0d)",
+                                arrive_cycle[k], arrive_bank[k],
+                                arrive_bank[k] < 0 ? -1 : release_cycle[arrive_bank[k]]));
+      outcome = "neither presented nor late";
+      if (shown) outcome = "presented";
+      else if (late) outcome = "late";
+      $display("window-edge set %0d: request in clock %0d, arrival %0d, toggle %0.1f ns ahead, %s",
+               k, request_cycle[k] - boundary, arrive_cycle[k] - boundary, edge_phase_of(i), outcome);
+      edge_checked++;
+    end
+  end
+
   initial begin
     for (int w = 0; w < MAX_WINDOW; w++) begin
       readout_start[w] = -1;
       slow[w] = 1'b0;
       skipped[w] = w == 35 || w >= WINDOWS - 2;
       readout_length[w] = 300;
+      held[w] = w >= EDGE_FIRST && w < EDGE_FIRST + EDGE_CASES;
+      edge_offset[w] = held[w] ? edge_offset_of(w - EDGE_FIRST) : EDGE_NONE;
     end
     readout_length[7] = 700;
     slow[4]  = 1'b1;
@@ -359,6 +516,11 @@ module eigen_crossing_tb;
     end
     if (in_flight.size() != 0 || words_pushed != words_popped + words_lost) begin
       $display("ERROR: words missing");
+      errors++;
+    end
+    if (edge_checked != EDGE_CASES || placement_errors != 0) begin
+      $display("ERROR: %0d of %0d window-edge cases placed and checked, %0d placement errors",
+               edge_checked, EDGE_CASES, placement_errors);
       errors++;
     end
     if (sets_applied < 20 || reads_checked < 1000 || lates_expected < 2) begin
