@@ -364,3 +364,15 @@ with fast and slow solves. It checks the following:
 * each late set and skipped readout pulses ``late_solve`` exactly once;
 * seven eigen resets (mid-readout, mid-solve, and two, one and zero clocks
   around a window's first ``hop_ready``) behave as described above.
+* fifteen sets placed so that their request reaches the core 3, 2 and 1
+  clocks before the first ``hop_ready`` of their apply window, in that
+  clock and in the next, each at three eigen clock phases, are presented
+  from that window's first hop when they arrive in time and are otherwise
+  counted late and released at once. A set that lands on another clock
+  fails the run.
+
+``tb/unit/band_detector_tb.sv`` checks ``win_number_next`` against
+``win_number`` on every clock over two passes with a core reset between
+them: both are 0 out of reset, each boundary presents the number announced
+in the clock before, and inside a run the announced number is the window
+plus one.

@@ -501,19 +501,21 @@ Each entry gives the figure, the cause and what was tried.
     run, which cycles the links through pattern mode before aligning,
     against 2,400.4540 in release 2.0's), within the specification's 2,399
     to 2,401. It does not change across relocks after an alignment.
-32. **The eigen crossing's comparison a clock ahead is not fully
-    exercised (6f0eb28).** No test sends a vector set in the clock just
-    before a window boundary: with the arrival's bypass removed from
-    `apply_next`, the crossing's unit testbench still passed on six clock
-    phases, and on sixteen phases no arrival fell in that clock. The
-    bypass mirrors the load of `pending_apply` and was checked by reading
-    only. Nothing checks `win_number_next` against `win_number` (its
-    reset value 0 and the step to 1 at the first boundary are not
-    exercised, since no set can be pending there, and the unit testbench
-    never restarts its window count or uses a one-hop window), while the
-    late-solve count and the stale drop still compare with `win_number`,
-    so a detector that broke the "+1" relation would make the apply and
-    late paths disagree without an error.
+32. **What the eigen crossing's tests around a window boundary do not
+    reach.** The crossing's unit testbench now places fifteen sets whose
+    request reaches the core 3, 2 and 1 clocks before their apply window's
+    first `hop_ready`, in that clock and in the next (each at three eigen
+    clock phases), and fails with the arrival bypass removed from
+    `apply_next`; the band detector's testbench checks `win_number_next`
+    against `win_number` on every clock across a core reset, and fails on
+    a detector announcing the window plus one instead of plus two (3c4dc16).
+    Still not reached: the crossing never sees a core reset mid-run, so it
+    never sees the numbering restart from 0; the crossing testbench drives
+    `win_number_next` itself, and the top level has no assertion tying the
+    detector's output to the crossing, while the late-solve count and the
+    stale drop still compare with `win_number`. An arrival in the hop_ready
+    clock or the one after is held off by design, so "released at once" is
+    checked as within two clocks of the arrival.
 
 ## Tools
 
