@@ -85,8 +85,8 @@ Regions
 Use on the committed seed
 -------------------------
 
-The routed run is seed 1 of ``make release`` on a clean clone of 8aa0de8
-(``runs/pnr-16-release-3.0-run3.md``). ``scripts/floorplan_use.py``
+The routed run is seed 1 of ``make release`` on a clean clone of 23ede0e
+(``runs/pnr-18-release-3.0-run4.md``). ``scripts/floorplan_use.py``
 counts the cells of each region's own units against the sites the region
 holds:
 
@@ -99,27 +99,27 @@ holds:
      - DP16KD
      - MULT18X18D
    * - left
-     - 25,785 of 53,720
-     - 25,595 of 53,720
+     - 25,748 of 53,720
+     - 25,611 of 53,720
      - 71 of 136
      - 68 of 102
    * - centre
-     - 10,947 of 51,000
-     - 7,419 of 51,000
+     - 11,005 of 51,000
+     - 7,420 of 51,000
      - 10 of 128
      - 22 of 99
    * - right
-     - 8,214 of 46,920
+     - 8,208 of 46,920
      - 10,031 of 46,920
      - 22 of 112
      - 36 of 84
    * - spi
-     - 70 of 2,640
+     - 66 of 2,640
      - 159 of 2,640
      - none
      - 0 of 14
    * - control
-     - 3,194 of 8,200
+     - 2,137 of 8,200
      - 1,125 of 8,200
      - 0 of 18
      - 0 of 18
@@ -139,28 +139,28 @@ cell that sits there:
    * - left
      - 65%
      - 62%
-     - 74%
-     - 76%
+     - 75%
+     - 75%
    * - centre
-     - 65%
-     - 61%
-     - 71%
-     - 81%
+     - 66%
+     - 62%
+     - 77%
+     - 85%
    * - right
      - 62%
-     - 59%
-     - 73%
-     - 83%
-   * - spi
-     - 73%
-     - 64%
-     - none
-     - 14%
-   * - control
+     - 60%
      - 75%
-     - 66%
-     - 61%
-     - 22%
+     - 85%
+   * - spi
+     - 71%
+     - 57%
+     - none
+     - 29%
+   * - control
+     - 71%
+     - 64%
+     - 72%
+     - 28%
 
 The units without a region settled here:
 
@@ -172,24 +172,26 @@ The units without a region settled here:
      - Rows (median)
      - Block RAM
    * - capture buffer
-     - 8 to 120 (69)
-     - 18 to 73 (45)
+     - 4 to 121 (71)
+     - 16 to 70 (45)
      - 43
 
-The register file, with the training registers and error counters, has
-3,194 LUT4. Without a region it spread from column 7 to 77 and down to row
+The register file, with the training registers and error counters, had
+3,194 LUT4 on 8aa0de8. On 23ede0e 2,137 LUT4 carry its names, and 4,519
+LUT4 carry top-level names after flattening, so the split between the two
+moves from one netlist to the next. Without a region it spread from column 7 to 77 and down to row
 57 in release 3.0's first run (d61bd14, ``runs/pnr-11-release-3.0.md``),
 and its read word and range checks carried 6 to 8 ns of routing
 (``runs/pnr-12-delay-write.md``). In the control region it sits in columns
-38 to 80 and rows 2 to 30. Its read word still ends seed 1's worst core
-path, from the front end's card offset, at 1.075 ns of slack. The SPI port
-sits in columns 45 to 64 and rows 4 to 15.
+39 to 79 and rows 2 to 28. Its write check ends seed 1's worst core path,
+from ``cfg_iterations`` to ``write_refused``, at 1.094 ns of slack. The
+SPI port sits in columns 55 to 64 and rows 2 to 12.
 
-Nineteen constrained cells sit just outside their regions, sixteen of
-the register file (as far down as row 30) and three of the SPI port. We
-take them to have been displaced by the placer's refinement, which checks
-the region only of the cell it moves (``runs/pnr-09-hold-skew.md``), but
-did not confirm it for these cells.
+Seven constrained cells sit just outside the control region. We take them
+to have been displaced by the placer's refinement, which checks the region
+only of the cell it moves (``runs/pnr-09-hold-skew.md``), but did not
+confirm it for these cells. On 8aa0de8 there were nineteen, sixteen of the
+register file and three of the SPI port.
 
 To repeat the count on another routed design (it asks nextpnr-ecp5 for the
 device's sites, so the tool must be installed):
@@ -308,21 +310,28 @@ had just been merged:
        1.612 ns of core setup slack, every seed routed in 49 to 106
        minutes
      - ``runs/pnr-16-release-3.0-run3.md``
+   * - the same regions with the eigen crossing's apply comparison a clock
+       ahead and a core reset copy for each card's training control, on
+       23ede0e
+     - every clock met on all four seeds with 1.094, 1.268, 1.431 and
+       1.197 ns of core setup slack, 121 to 214 minutes of routing a seed
+       on a shared machine
+     - ``runs/pnr-18-release-3.0-run4.md``
 
 The regions otherwise stayed, and the failing paths were fixed in the RTL
 instead. Within a region the static placer spreads each unit over the
-whole area, as ``runs/pnr-03-endpoints.md`` found. On seed 1 of 8aa0de8
+whole area, as ``runs/pnr-03-endpoints.md`` found. On seed 1 of 23ede0e
 the two analysis banks still cover columns 2 to 80 and rows 10 to 93
 between them.
 
 Placement
 ---------
 
-The picture is seed 1 of 8aa0de8. ``make pnr`` draws the same picture of
+The picture is seed 1 of 23ede0e. ``make pnr`` draws the same picture of
 every routed seed (``placement.png`` in the seed's folder).
 
-.. image:: ../runs/pnr-16-placement-seed1.png
-   :alt: Placement of 8aa0de8, seed 1, one colour per unit
+.. image:: ../runs/pnr-18-placement-seed1.png
+   :alt: Placement of 23ede0e, seed 1, one colour per unit
 
 Column 0 is on the left and row 0 at the top, four pixels a tile
 (``scripts/placement_png.py``). The colours are: front end red, analysis

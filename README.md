@@ -94,30 +94,26 @@ inputs is unchanged.
 
 ## Release 3.0
 
-Release 3.0 has had three release runs, and none met every target. The
-third, `make release` on a clean clone of 8aa0de8 with an empty `build/`
-(`runs/release-3.0-run3.md`, `runs/pnr-16-release-3.0-run3.md`), passes
-every check outside the routed runs, routes all four seeds and meets every
-clock on each, with 1.075, 0.766, 0.318 and 1.612 ns of core setup slack:
-the 0.5 ns aimed at is missed on seed 3 by 0.182 ns. 8aa0de8 is the
-second run's d4cc844 with timing changes and no change at the pins: card
-B's start phase in two registered stages (79fb9f7), the band detector's
-slot-table enables and first SCAN clock from flip-flops (d314ee1,
-ef5e155), and the tap map address taken into an index register beside
-each card's map multiplexer (f6846c5, 8aa0de8, crossing table 214254c).
-The earlier runs, on d61bd14 (`runs/release-3.0.md`,
-`runs/pnr-11-release-3.0.md`) and d4cc844 (`runs/release-3.0-run2.md`,
-`runs/pnr-14-release-3.0-run2.md`), left 0.166/0.088 and 0.472/0.129 ns
-on two seeds each and two seeds unrouted. After 8aa0de8, 6f0eb28 makes
-the eigen crossing's set-apply comparison a clock ahead, against a window
-number that the detector gives for the next boundary (bbd538a drives it in
-the crossing's unit testbench, bf6002b lists the new crossing
-destination). All 77 top-level tests, the 18 unit testbenches, the
-four-state run and the netlist crossing check pass on it; the planted
-faults, the full-length run, coverage and the netlist smoke test have not
-been run on it, as it has not been through a release run. Its routed runs
-are in known issue 2. The other
-commits after 8aa0de8 hold run records, documents and this README.
+Release 3.0 is 23ede0e. Its fourth release run, `make release` on a clean
+clone with an empty `build/` (`runs/release-3.0-run4.md`,
+`runs/pnr-18-release-3.0-run4.md`), passes every check outside the routed
+runs, routes all four seeds, meets every clock on each and keeps 1.094,
+1.268, 1.431 and 1.197 ns of core setup slack, so the 0.5 ns aimed at on
+every seed is met. As in every release run, the target exits with status
+2 because hold against the clock network's skew cannot be judged (known
+issue 1). 23ede0e is the third run's 8aa0de8 with two timing changes and
+no change at the pins: the eigen crossing decides a clock ahead whether
+the pending set is due, against a window number that the detector gives
+for the next boundary (6f0eb28, with bbd538a and bf6002b), and each card's
+training control takes the core reset from a register copy of its own
+(23ede0e). The three earlier runs, on d61bd14, d4cc844 and 8aa0de8
+(`runs/release-3.0.md`, `runs/release-3.0-run2.md`,
+`runs/release-3.0-run3.md` and their routed-run records), missed the core
+margin (0.166/0.088 and 0.472/0.129 ns on the seeds that routed, 0.318 ns
+on seed 3 of 8aa0de8) or left seeds unrouted. After 23ede0e, 3c4dc16
+adds window-edge cases to the eigen crossing's unit testbench and a window
+number check to the detector's, with no change to the RTL; the other later commits hold run records,
+documents and this README.
 
 Since release 2.0 both front-end links are trainable and testable on the
 boards. Every data and frame input has a DELAYF loaded with release 2.0's
@@ -146,7 +142,7 @@ The management processor trains a card in five steps:
 | 4 | For an error-rate test, clear PRBS_ERR, wait, and read PRBS_ERR. |
 | 5 | Switch the card back to normal data, then write LINK_TRAIN with the card's pattern-off bit. The link relocks within 1 ms at the same latency. |
 
-Met at release 3.0 (third run, 8aa0de8): every check of release 2.0 and
+Met at release 3.0 (fourth run, 23ede0e): every check of release 2.0 and
 the training tests, bit exact with the model (53 top-level tests in CI and
 all 77 in the coverage build, 18 unit testbenches, the full-length run
 with both cards trained first), 97.4% line coverage of the RTL by the
@@ -154,46 +150,44 @@ top-level testbench, the netlist smoke test, the four-state run, every
 planted fault caught (17, seven of them in the trainer, the pattern state,
 the training control and the receive constraints), the performance
 figures of release 2.0 unchanged, and every clock met on all four seeds
-with their bitstreams packed and every crossing bit within its bound.
+with at least 1.094 ns of core setup slack, their bitstreams packed and
+every crossing bit within its bound.
 
-Open: the core keeps 0.318 ns of setup slack on seed 3 against the 0.5
-ns aimed at (1.075, 0.766 and 1.612 ns on the other seeds), so the
-release's timing target is missed after three attempts (known issue 2).
-The 45 dB reconstruction bar is missed on the two neighbours of a flagged
-band (31.3 dB). Hold against the clock network's skew is still not
+Open: the 45 dB reconstruction bar is missed on the two neighbours of a
+flagged band (31.3 dB). Hold against the clock network's skew is still not
 judged, the I/O budgets rest on marked assumptions, the trained sample
-point is off centre at tap steps far from the nominal 25 ps, and thirteen
-RTL lines are missed by the top-level tests and not waived. The known
-issues give each.
+point is off centre at tap steps far from the nominal 25 ps, thirteen RTL
+lines are missed by the top-level tests and not waived, and each seed now
+takes two to three and a half hours to route. The known issues give each.
 
 ## Status
 
 Figures come from the run and commit named beside them. "Release run" is
-the third `make release` of 3.0, on 8aa0de8 (`runs/release-3.0-run3.md`,
-`runs/pnr-16-release-3.0-run3.md`); the first two, on d61bd14 and
-d4cc844, are in `runs/release-3.0.md`, `runs/pnr-11-release-3.0.md`,
-`runs/release-3.0-run2.md` and `runs/pnr-14-release-3.0-run2.md`. Figures
-outside the routed runs are the same in all three unless given beside
-them. Where a figure changed since release 2.0 (70437b3,
-`runs/release-2.0.md`), the release 2.0 figure follows it as "2.0:".
+the fourth `make release` of 3.0, on 23ede0e (`runs/release-3.0-run4.md`,
+`runs/pnr-18-release-3.0-run4.md`); the first three, on d61bd14, d4cc844
+and 8aa0de8, are in `runs/release-3.0.md`, `runs/release-3.0-run2.md`,
+`runs/release-3.0-run3.md` and their routed-run records. Figures outside
+the routed runs are the same in all four unless given beside them. Where
+a figure changed since release 2.0 (70437b3, `runs/release-2.0.md`), the
+release 2.0 figure follows it as "2.0:".
 
 | Target | Bar | Figure | Met | Run, commit |
 |---|---|---|---|---|
-| Every clock on the LFE5U-85F | 92.16 MHz core, every clock met on the committed seed and at least one other, all four reported, no allow-fail option | met on all four seeds: core 102.30 (committed seed 1), 99.17, 94.95 and 108.25 MHz, eigen 78.72, 70.34, 83.51 and 78.74 MHz against 61.44, receive and SPI clocks met; "committed seed 1 met, 3 of 3 other seeds met" (d4cc844: seeds 1 and 2 met at 96.36 and 93.27 MHz, 3 and 4 not routed; 2.0: all four met, core 108.10, 102.46, 105.85, 107.23 MHz) | yes | release run, 8aa0de8 |
-| Core setup margin | 0.5 ns or more on every seed | 1.075, 0.766, 0.318 and 1.612 ns; three endpoints under 0.5 ns on seed 3, the eigen crossing's set-apply enables (d4cc844: 0.472 and 0.129 ns; d61bd14: 0.166 and 0.088 ns; 2.0: 1.599, 1.090, 1.403, 1.524 ns) | no, seed 3, known issue 2 | release run, 8aa0de8 |
-| Hold, nextpnr | no violation | none printed on any of the four seeds, with the global clocks taken as skew free | yes | release run, 8aa0de8 |
-| Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated on `clk_core` 0.228 ns on all four seeds (2.0: 0.363, 0.228, 0.228, 0.228), on `clk_eigen` 0.228 ns on seed 1 and 0.394 ns on seeds 2 to 4, 0.394 ns on every other clock | not judged | release run, 8aa0de8 |
-| Clock crossings | every bit synchronized and bounded in the routed delays | 2,842 bits in 48 crossings (d4cc844: 2,896 in 48; d61bd14: 3,076 in 47; 2.0: 1,780 in 29), the training commands, results, maps, map address, error counts and committed values among them, every bit at its synchronizer or bundled register and within its bound on all four seeds; tightest margin 7.32 ns (2.0: 6.43 ns) | yes | release run, 8aa0de8 |
+| Every clock on the LFE5U-85F | 92.16 MHz core, every clock met on the committed seed and at least one other, all four reported, no allow-fail option | met on all four seeds: core 102.50 (committed seed 1), 104.36, 106.17 and 103.59 MHz, eigen 82.58, 74.50, 67.58 and 74.98 MHz against 61.44, receive and SPI clocks met; "committed seed 1 met, 3 of 3 other seeds met" (8aa0de8: core 102.30, 99.17, 94.95 and 108.25 MHz; 2.0: all four met, core 108.10, 102.46, 105.85, 107.23 MHz) | yes | release run, 23ede0e |
+| Core setup margin | 0.5 ns or more on every seed | 1.094, 1.268, 1.431 and 1.197 ns, no core endpoint under 1 ns on any seed (8aa0de8: 1.075, 0.766, 0.318 and 1.612 ns; d4cc844: 0.472 and 0.129 ns; d61bd14: 0.166 and 0.088 ns; 2.0: 1.599, 1.090, 1.403, 1.524 ns) | yes | release run, 23ede0e |
+| Hold, nextpnr | no violation | none printed on any of the four seeds, with the global clocks taken as skew free | yes | release run, 23ede0e |
+| Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated on `clk_core` 0.228 ns on all four seeds (2.0: 0.363, 0.228, 0.228, 0.228), 0.394 ns on `clk_eigen` on all four (8aa0de8: 0.228 ns on seed 1) and on every other clock | not judged | release run, 23ede0e |
+| Clock crossings | every bit synchronized and bounded in the routed delays | 2,843 bits in 48 crossings (8aa0de8: 2,842 in 48; d61bd14: 3,076 in 47; 2.0: 1,780 in 29), the training commands, results, maps, map address, error counts and committed values among them, every bit at its synchronizer or bundled register and within its bound on all four seeds; tightest margin 8.48 ns (2.0: 6.43 ns) | yes | release run, 23ede0e |
 | External interfaces | a timing budget for each, assumed figures marked | receive and transmit links (the receive link untrained and trained), SPI port, reference clock, reset, trigger and interrupt pins | yes, on marked assumptions | `doc/link_io.rst`, `doc/io_timing.rst` |
 | Every unit alone, out of context | about 123 MHz (eigen solver about 82 MHz) | every unit meets on seeds 1 to 3; the receive link with its trainer 146.5, 144.1 and 142.4 MHz | yes | `runs/ooc-*.md`; `runs/ooc-link-trainer.md`, 717fda3 |
-| Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,399.225 to 2,399.700 core clocks at the pins in the full-length run, unchanged across its relock (2,399.4549 and 2,399.3130 core clocks with the wander taken out on the two cards, before and after; 2.0: 2,400.4540 and 2,400.3120, see known issue 31) | yes | release run `make long`, 8aa0de8 |
-| RTL bit exact with the model | every output sample | 53 top-level tests bit exact at the pins in CI (2.0: 43) and all 77 in the coverage build (2.0: 52), 18 unit testbenches (2.0: 14), 61,417 words of the full-length run | yes | release run, 8aa0de8 |
-| Full-length run at the stated rates | 7.68 MS/s per antenna, 368.64 Mb/s per pair, 5.7 covariance updates a core clock | both cards trained with every pair skewed, then eight 1 ms windows bit exact; card rates within the wander's allowance, baseband rates within 0.01 ppm of the reference, 5.6667 updates a clock with eight slots against 5.6667 needed, no buffer over- or underflow | yes | release run `make long`, 8aa0de8 |
-| Relock after a clock loss | within 1 ms, same latency | card valid 9.46 us after its clock returned, on the committed delays, latency unchanged | yes | release run `make long`, 8aa0de8 |
-| Link training | every pair's kept point within the decision rule's bound of the eye centre, lags right, card back at the same latency and bit exact | met in `train_skew` (25 ps) and on card B, in `train_skew_step12` and `_step35`, and on all ten pairs of the full-length run (in the full-length run at 25 ps every kept tap is at most 0.71 taps from its eye centre on card A and 1.00 on card B, against bounds of 1.10 and 1.43 taps) | yes | release run `make coverage` and `make long`, 8aa0de8 |
-| Scan time | well under 1 ms | 394 us from the start write to busy clearing on card A (polled about once a microsecond); card B, read only after card A's results, clears within 433 us; the specification's worst case is 400.1 us | yes | release run `make long`, 8aa0de8 |
-| Untrained link | as release 2.0 | load values 11 and 29 reproduce release 2.0's words at the pins on every existing test; a skew the load values cannot capture gives errors untrained and is recovered by training (`train_untrained_fails`) | yes | release run, 8aa0de8 |
-| DR-20 to DR-24 | a test each | `train_error_rate`, `train_narrow_eye`, `train_frame_fail`, `train_skew*`, `train_abort`, `train_refused`, `train_repeat`, `train_switch_order`, the unit testbench of the decision | yes | release run, 8aa0de8 |
+| Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,399.225 to 2,399.700 core clocks at the pins in the full-length run, unchanged across its relock (2,399.4549 and 2,399.3130 core clocks with the wander taken out on the two cards, before and after; 2.0: 2,400.4540 and 2,400.3120, see known issue 31) | yes | release run `make long`, 23ede0e |
+| RTL bit exact with the model | every output sample | 53 top-level tests bit exact at the pins in CI (2.0: 43) and all 77 in the coverage build (2.0: 52), 18 unit testbenches (2.0: 14), 61,417 words of the full-length run | yes | release run, 23ede0e |
+| Full-length run at the stated rates | 7.68 MS/s per antenna, 368.64 Mb/s per pair, 5.7 covariance updates a core clock | both cards trained with every pair skewed, then eight 1 ms windows bit exact; card rates within the wander's allowance, baseband rates within 0.01 ppm of the reference, 5.6667 updates a clock with eight slots against 5.6667 needed, no buffer over- or underflow | yes | release run `make long`, 23ede0e |
+| Relock after a clock loss | within 1 ms, same latency | card valid 9.46 us after its clock returned, on the committed delays, latency unchanged | yes | release run `make long`, 23ede0e |
+| Link training | every pair's kept point within the decision rule's bound of the eye centre, lags right, card back at the same latency and bit exact | met in `train_skew` (25 ps) and on card B, in `train_skew_step12` and `_step35`, and on all ten pairs of the full-length run (in the full-length run at 25 ps every kept tap is at most 0.71 taps from its eye centre on card A and 1.00 on card B, against bounds of 1.10 and 1.43 taps) | yes | release run `make coverage` and `make long`, 23ede0e |
+| Scan time | well under 1 ms | 394 us from the start write to busy clearing on card A (polled about once a microsecond); card B, read only after card A's results, clears within 433 us; the specification's worst case is 400.1 us | yes | release run `make long`, 23ede0e |
+| Untrained link | as release 2.0 | load values 11 and 29 reproduce release 2.0's words at the pins on every existing test; a skew the load values cannot capture gives errors untrained and is recovered by training (`train_untrained_fails`) | yes | release run, 23ede0e |
+| DR-20 to DR-24 | a test each | `train_error_rate`, `train_narrow_eye`, `train_frame_fail`, `train_skew*`, `train_abort`, `train_refused`, `train_repeat`, `train_switch_order`, the unit testbench of the decision | yes | release run, 23ede0e |
 | Receive budget after training | margin each side | 0.805 ns at the nominal 25 ps step, 0.143 ns at 12.5 ps, 0.269 ns at 35 ps (0.801 ns with a whole eye), against 0.626 ns with the fixed taps | see known issue 27 | `doc/link_io.rst`, trained budget |
 | Reconstruction error, no band flagged | 45 dB below the signal, noise at -26 dBFS | 89.2 dB | yes | `make perf`, release run and 1001a80 |
 | Reconstruction error, unflagged bands not next to a flagged band | 45 dB, noise at -26 dBFS | 49.3 dB worst: 50.6 dB two bands away, 49.3 dB three or more away | yes | `make perf`, release run and 1001a80 |
@@ -208,12 +202,12 @@ them. Where a figure changed since release 2.0 (70437b3,
 | Card loss and return with an interferer | 25 dB on the remaining antennas, invalid antennas zero | 44.8 dB worst block mid-window, 46.0 dB at window boundaries, lost card all zero | yes | `make perf` and top-level `card_loss`, `forgetting_card_loss`, release run |
 | Direction change in a band that stays flagged | reported (no bar) | same slot, no fresh start; new direction 11.1, 21.0 and 29.9 dB in windows `k + 2` to `k + 4`, nulled to 25 dB from `k + 4` | - | `make perf` and top-level `forgetting_slot_keep`, release run |
 | Freed slot taken by another band | nulled from its first hand-over (DR-5) | starts fresh, 45.4 dB in window 5, two windows after the assignment | yes | `make perf` and top-level `forgetting_reassign`, release run |
-| Line coverage of the RTL by the top-level testbench | 90% | 97.4% (3,325 of 3,414 lines; 99.6% without the 76 waived); unit testbenches 91.1% (2,700 of 2,965) (2.0: 97.0%, 2,641 of 2,722; units 95.9%) | yes | release run `make coverage`, 8aa0de8 |
-| Smoke test on the synthesized netlist | bit exact at the pins, fails on a bad netlist | bit exact, 4,746 words, without the accumulator's internal-probe checks; fails with one output LUT inverted | yes | release run `make netlist`, 8aa0de8; failure shown in `runs/netlist-smoke.md`, c341e0a |
-| Four-state run (Icarus) | no X or Z on a control output after reset | none on 92 control signals of the top level (d61bd14: 94; 2.0: 80), 104 unit signals (2.0: 90) and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, 8aa0de8; failure in `runs/release-2.0.md`, 1571828 |
-| Planted faults | every one caught | 17 of 17 (2.0: 10 of 10), among them three in the trainer, two in the supervisor's pattern state and training control and two in the receive constraints; one more row recorded as equivalent | yes | release run, 8aa0de8 |
-| Resources | the device | 52,965 of 83,640 logic cells (TRELLIS_COMB, 63%), 49,372 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D (2.0: 44,962 cells, 44,529 FF) | yes | release run, seed 1, 8aa0de8 |
-| CI time | about 20 minutes, at most 180 | 13 min 16 s from a clean clone of 4f1529c with an empty HOME while four routed runs and the top-level simulations shared the machine (febffd4: 14 min 17 s beside eight routed runs): 454 model tests, 18 unit testbenches, 53 top-level tests, the four-state run and 17 planted faults (2.0: 6 min 50 s). Earlier clones took 13 min 10 s (0a90898), 12 min 27 s (b7d55b4) and 21 min 15 s (f17a81c, beside four routed runs and eight simulations) | yes | `.ci/run`, 4f1529c |
+| Line coverage of the RTL by the top-level testbench | 90% | 97.4% (3,329 of 3,418 lines; 99.6% without the 76 waived); unit testbenches 91.1% (2,704 of 2,969) (2.0: 97.0%, 2,641 of 2,722; units 95.9%) | yes | release run `make coverage`, 23ede0e |
+| Smoke test on the synthesized netlist | bit exact at the pins, fails on a bad netlist | bit exact, 4,746 words, without the accumulator's internal-probe checks; fails with one output LUT inverted | yes | release run `make netlist`, 23ede0e; failure shown in `runs/netlist-smoke.md`, c341e0a |
+| Four-state run (Icarus) | no X or Z on a control output after reset | none on 92 control signals of the top level (d61bd14: 94; 2.0: 80), 103 watched signals (d61bd14: 104; 2.0: 90) and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, 23ede0e; failure in `runs/release-2.0.md`, 1571828 |
+| Planted faults | every one caught | 17 of 17 (2.0: 10 of 10), among them three in the trainer, two in the supervisor's pattern state and training control and two in the receive constraints; one more row recorded as equivalent | yes | release run, 23ede0e |
+| Resources | the device | 52,970 of 83,640 logic cells (TRELLIS_COMB, 63%), 49,391 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D (2.0: 44,962 cells, 44,529 FF) | yes | release run, seed 1, 23ede0e |
+| CI time | about 20 minutes, at most 180 | 39 min 52 s from a clean clone of 4776c87 with an empty HOME while the release run's checks and six routed runs shared the machine; 13 min 16 s from a clean clone of 4f1529c beside four routed runs and the top-level simulations (febffd4: 14 min 17 s beside eight routed runs): 454 model tests, 18 unit testbenches, 53 top-level tests, the four-state run and 17 planted faults (2.0: 6 min 50 s). Earlier clones took 13 min 10 s (0a90898), 12 min 27 s (b7d55b4) and 21 min 15 s (f17a81c, beside four routed runs and eight simulations) | yes, under 180 minutes; over the 20 aimed at when the machine is loaded | `.ci/run`, 4776c87 and 4f1529c |
 
 ## Known issues
 
@@ -221,7 +215,7 @@ Each entry gives the figure, the cause and what was tried.
 
 1. **Hold is not judged against the clock network's skew.** nextpnr-ecp5
    0.11.1 gives every global clock net zero delay, so its hold check (met on
-   every clock of both routed seeds of the release run) cannot see skew.
+   every clock of all four routed seeds of the release run) cannot see skew.
    `scripts/check_hold.py` adds an allowance for the primary clock network's
    skew to each endpoint's zero-skew hold slack and traces every clock pin
    back to its DCC, but the allowance must be the data sheet's grade-7
@@ -230,11 +224,11 @@ Each entry gives the figure, the cause and what was tried.
    copy of the ECP5 and ECP5-5G Family Data Sheet that we could search holds
    its switching tables. Hold is therefore reported as the largest skew each
    clock tolerates: on `clk_core` 0.228 ns on all four seeds (a covariance
-   bank's write data fed from the other branch of one spine), on
-   `clk_eigen` 0.228 ns on seed 1 (a solver RAM input on the same spine)
-   and 0.394 ns on seeds 2 to 4, 0.394 ns on every other clock (release
-   run, `runs/pnr-16-release-3.0-run3.md`; on d61bd14 `clk_core` 0.394 ns
-   on seed 1 and 0.228 ns on seed 4). A floorplan that keeps every register
+   bank's write data fed from the other branch of one spine) and 0.394 ns
+   on every other clock (release run, `runs/pnr-18-release-3.0-run4.md`;
+   on 8aa0de8 `clk_eigen` 0.228 ns on seed 1, a solver RAM input on the
+   same spine; on d61bd14 `clk_core` 0.394 ns on seed 1 and 0.228 ns on
+   seed 4). A floorplan that keeps every register
    driving a block RAM input out of the row above a block RAM row raised
    `clk_core` to 0.394, 0.391, 0.394 and 0.394 ns on the release 2.0
    netlist with at least 0.821 ns of core slack (`runs/pnr-09-hold-skew.md`),
@@ -242,46 +236,36 @@ Each entry gives the figure, the cause and what was tried.
    seed 4 (`runs/pnr-10-training-first.md`), so release 3.0 does not use
    it. With the figure, `make pnr HOLD_SKEW_NS=<figure>` judges every
    endpoint.
-2. **Core timing margin with the trainers (missed after three
-   attempts).** The release's target is 0.5 ns of core setup slack on
-   every seed with all four seeds reported. The best run, the third
-   release run on 8aa0de8, routes all four seeds and keeps 1.075, 0.766,
-   0.318 and 1.612 ns (`runs/pnr-16-release-3.0-run3.md`; release 2.0:
-   1.599, 1.090, 1.403 and 1.524 ns), so seed 3 misses by 0.182 ns. The
-   trainers, the training registers and the tap maps added about 8,000
-   LUTs (63% of the device's logic cells against 54%), most of it in the
-   left region. Attempts, each from the worst paths and congestion of the
-   run before: judging the delay write on its own (64d9b0a: 0.288, -0.193
-   and 1.408 ns on seeds 1 to 3, `runs/pnr-12-delay-write.md`); the
-   register file in a region of its own with the tap map word picked
-   beside each trainer and the detector's rank flags (24bb392: seed 1
-   -0.290 ns, the other seeds unrouted after 3.6 hours,
-   `runs/pnr-13-register-region.md`); the left and centre regions widened
-   (d4cc844: 0.472 and 0.129 ns, two seeds unrouted,
-   `runs/pnr-14-release-3.0-run2.md`); card B's start phase in two stages
-   (79fb9f7: 0.568, 1.182 and 0.270 ns, `runs/pnr-15-start-phase.md`);
-   and the detector's slot-table enables from flip-flops with the tap map
-   address registered beside each card's multiplexer (8aa0de8, the figures
-   above). A floorplan box for the detector was tried and dropped, as the
-   static placer's legalisation did not end with it. The routing time, the
-   second limit of the earlier runs, is back to 49 to 106 minutes a seed
-   (release 2.0: 42 to 51). What limits the best run: the three endpoints
-   under 0.5 ns, all on seed 3, are the eigen crossing's set-apply enables,
-   where the detector's window number is compared with the pending set's
-   window and the result enables 65 registers (1.92 ns of logic and 8.62
-   ns of routing); the same path is seed 2's worst at 0.766 ns. 6f0eb28
-   makes that comparison a clock ahead into one register (`apply_due`).
-   The window number changes on the same edge on which the crossing's
-   hop_ready rises, so the register compares against the number the
-   detector will take at the boundary (`win_number_next`), with a set
-   arriving in the clock before the boundary taken into account (known
-   issue 32). Routed outside a release run (`runs/pnr-17-eigen-window.md`),
-   it moves the crossing's apply paths to 3.757 ns of slack or more on
-   seed 2, but that seed keeps only 0.200 ns, now on a copy of the core
-   reset into the enables of card A's committed delays in the training
-   control (8.94 ns of routing), and seeds 1, 3 and 4 had not finished
-   routing after about 95 minutes when the runs were stopped. Next: that
-   reset path, then a release run.
+2. **Core timing margin and routing time with the trainers.** The
+   release's target, 0.5 ns of core setup slack on every seed with all
+   four seeds reported, was missed by the first three release runs of 3.0
+   and is met by the fourth (23ede0e: 1.094, 1.268, 1.431 and 1.197 ns,
+   `runs/pnr-18-release-3.0-run4.md`; release 2.0: 1.599, 1.090, 1.403
+   and 1.524 ns). The trainers, the training registers and the tap maps
+   added about 8,000 LUTs (63% of the device's logic cells against 54%),
+   most of it in the left region. The changes that brought the margin
+   back, each from the worst paths of the run before: the delay write
+   judged on its own (64d9b0a, `runs/pnr-12-delay-write.md`); the register
+   file in a region of its own with the tap map word picked beside each
+   trainer (24bb392, `runs/pnr-13-register-region.md`); the left and
+   centre regions widened (d4cc844, `runs/pnr-14-release-3.0-run2.md`);
+   card B's start phase in two stages (79fb9f7,
+   `runs/pnr-15-start-phase.md`); the detector's slot-table enables from
+   flip-flops with the tap map address registered beside each card's
+   multiplexer (8aa0de8, `runs/pnr-16-release-3.0-run3.md`: 1.075, 0.766,
+   0.318 and 1.612 ns); the eigen crossing's set-apply comparison a clock
+   ahead (6f0eb28, `runs/pnr-17-eigen-window.md`); and a core reset copy of
+   its own for each card's training control (23ede0e). A floorplan box for
+   the detector was tried and dropped, as the static placer's legalisation
+   did not end with it. What is left: the margin is not wide. Two more
+   seeds of the release's netlist, routed outside the release target,
+   keep 1.120 and 0.745 ns, limited like seed 1 by the register file's
+   write check (`cfg_iterations` to `write_refused`, 3.80 ns of logic and
+   about 6 ns of routing), which would be the next to shorten. Routing is
+   now slow: 121 to 214 minutes of nextpnr a seed in the fourth run
+   (third run 49 to 106, release 2.0 42 to 51), on a machine shared with
+   the release's checks, a CI run and two more routed runs for the first
+   hours; the cause was not looked at further.
 3. **I/O budgets rest partly on assumed figures.** The global clock network
    delay (assumed 1.0 to 3.0 ns), the board's flight times, the SPI
    master's setup and clock-to-output, the DELAYF step, the cards' and the
@@ -294,14 +278,14 @@ Each entry gives the figure, the cause and what was tried.
    primitive figures. The SPI budget rests on the
    assumed clock network (up to 3.0 ns) and board flight times; without
    them the port would reach 47.1 MHz instead of 32.0 MHz for a 5 ns
-   master (release run, seed 1). The MISO register and its output enable
+   master (d61bd14, seed 1). The MISO register and its output enable
    are held in the `spi` region by the floorplan script, but that did not
    shorten the register-to-pin route: 1.884 ns on seed 1 of d61bd14
    against 1.671 ns at release 1.0, so at 25 MHz a 5 ns master had 4.4 ns
-   of margin instead of 4.6 ns. In the release run it is 2.045 ns on seed
-   1 (1.809 to 2.043 ns on seeds 2 to 4), which takes a further 0.16 ns
-   from that margin; the I/O timing document's budget still quotes
-   d61bd14.
+   of margin instead of 4.6 ns. In the release run it is 1.913 ns on seed
+   1 (2.090, 2.303 and 1.630 ns on seeds 2 to 4; 2.045 ns on seed 1 of
+   8aa0de8), which takes up to a further 0.42 ns from that margin on seed
+   3; the I/O timing document's budget still quotes d61bd14.
 4. **The prototype's design search is not reproducible across
    floating-point environments.** `scripts/gen_prototype.py --search` (40
    random starts, BFGS and 1,000 reweighted Levenberg-Marquardt steps with
