@@ -157,8 +157,9 @@ Open: the 45 dB reconstruction bar is missed on the two neighbours of a
 flagged band (31.3 dB). Hold against the clock network's skew is still not
 judged, the I/O budgets rest on marked assumptions, the trained sample
 point is off centre at tap steps far from the nominal 25 ps, thirteen RTL
-lines are missed by the top-level tests and not waived, and each seed now
-takes two to three and a half hours to route. The known issues give each.
+lines are missed by the top-level tests and not waived, each seed now
+takes two to three and a half hours to route, and CI takes 33 minutes
+against the 20 aimed at. The known issues give each.
 
 ## Status
 
@@ -207,7 +208,7 @@ release 2.0 figure follows it as "2.0:".
 | Four-state run (Icarus) | no X or Z on a control output after reset | none on 92 control signals of the top level (d61bd14: 94; 2.0: 80), 103 watched signals (d61bd14: 104; 2.0: 90) and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, 23ede0e; failure in `runs/release-2.0.md`, 1571828 |
 | Planted faults | every one caught | 17 of 17 (2.0: 10 of 10), among them three in the trainer, two in the supervisor's pattern state and training control and two in the receive constraints; one more row recorded as equivalent | yes | release run, 23ede0e |
 | Resources | the device | 52,970 of 83,640 logic cells (TRELLIS_COMB, 63%), 49,391 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D (2.0: 44,962 cells, 44,529 FF) | yes | release run, seed 1, 23ede0e |
-| CI time | about 20 minutes, at most 180 | 39 min 52 s from a clean clone of 4776c87 with an empty HOME while the release run's checks and six routed runs shared the machine; 13 min 16 s from a clean clone of 4f1529c beside four routed runs and the top-level simulations (febffd4: 14 min 17 s beside eight routed runs): 454 model tests, 18 unit testbenches, 53 top-level tests, the four-state run and 17 planted faults (2.0: 6 min 50 s). Earlier clones took 13 min 10 s (0a90898), 12 min 27 s (b7d55b4) and 21 min 15 s (f17a81c, beside four routed runs and eight simulations) | yes, under 180 minutes; over the 20 aimed at when the machine is loaded | `.ci/run`, 4776c87 and 4f1529c |
+| CI time | about 20 minutes, at most 180 | 33 min 11 s from a clean clone of c443ee9 with an empty HOME on an otherwise idle machine (by the build folder's file times: unit testbenches 2 min, top-level tests and the four-state run 10 min, synthesis 6 min, planted faults 14 min); 39 min 52 s from a clean clone of 4776c87 while the release run's checks and six routed runs shared the machine; 13 min 16 s from a clean clone of 4f1529c (febffd4: 14 min 17 s beside eight routed runs): 454 model tests, 18 unit testbenches, 53 top-level tests, the four-state run and 17 planted faults (2.0: 6 min 50 s) | under 180 minutes; over the 20 aimed at, known issue 33 | `.ci/run`, c443ee9 |
 
 ## Known issues
 
@@ -500,6 +501,15 @@ Each entry gives the figure, the cause and what was tried.
     stale drop still compare with `win_number`. An arrival in the hop_ready
     clock or the one after is held off by design, so "released at once" is
     checked as within two clocks of the arrival.
+
+33. **CI takes longer than the 20 minutes aimed at.** `.ci/run` from a
+    clean clone of c443ee9 with an empty HOME passed in 33 min 11 s on an
+    otherwise idle machine, against 13 min 16 s from 4f1529c earlier. The
+    planted faults, which run one at a time with their baselines, took 14
+    of those minutes, the top-level tests and the four-state run 10 and
+    synthesis 6. Why the same steps took less at 4f1529c was not found;
+    running the faults side by side is the obvious saving. The run stays
+    well inside the 180-minute limit.
 
 ## Tools
 
