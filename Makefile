@@ -14,6 +14,9 @@ test: gen-check lint model-test unit sim icarus synth pack crossings faults
 gen-check:
 	$(PYTHON) scripts/check_generated.py
 	$(PYTHON) scripts/check_constraints.py
+	$(PYTHON) scripts/check_crossings.py --table-only
+	$(PYTHON) scripts/check_crossings.py --table-only --table tests/cases/crossing_gray_skew.toml \
+	  | grep -q "Gray bus skew bound"
 
 lint:
 	verilator --lint-only -Wall -Irtl/gen syn/ecp5_cells.sv $(RTL) --top-module nuller_top

@@ -115,8 +115,12 @@ synchronized write index changes, which holds only while the index takes a
 steady two to three core clocks to arrive. Every bit into the first flop of
 a synchronizer must therefore arrive within one period of its destination
 clock. On a Gray bus the skew, the latest arrival of any bit less the
-earliest arrival of any bit, must also stay under one destination period, so
-that the destination only ever samples the old or the new value.
+earliest arrival of any bit, must also stay under the shorter of the source
+and destination periods, so that the destination only ever samples the old
+or the new value. The source can change the bus in consecutive clocks of
+its own (the covariance FIFO's write pointer moves on every push, 10.85 ns
+apart), and the destination samples once in each of its clocks. The table
+check refuses a Gray entry whose skew bound is longer than that.
 
 Bundled data must settle before the first register that can use it samples
 it. We count from the clock edge that launches the data, take the routed

@@ -131,8 +131,11 @@ AB_OFFSET, either with a value stored earlier or with the measured one.
 Before that both links stay invalid and the baseband link carries no frame
 words.
 
-A receiver locks after 32 good frame words in a row and drops lock after
-four bad ones. While the link is locked, every frame word other than the
+A receiver locks after 32 good frame words in a row. It drops lock after
+four bad ones in a row, or when the hop marker is missing where its hop
+index expects it on two hops running, because a stream that moved by whole
+samples gives only two isolated bad words a hop. A single bad word of any
+kind only counts. While the link is locked, every frame word other than the
 expected one (the hop marker where the hop index expects it, the ordinary
 word elsewhere) counts once in CNT_FRAME_ERR. A clock that shows no edge
 for 48 core clocks (0.52 us) is taken as lost. That card's antennas are
@@ -1576,7 +1579,9 @@ at 100 MHz and writes at 250 MHz with 5 ns lead, lag and gap.
        their values, IRQ_ENABLE and AB_OFFSET among them
    * - COMMAND write with bit 0 (core soft reset) and other bits set
      - The core reset covers every other action. The eigen and link resets
-       are carried out as part of it, and an arm or trigger is lost.
+       are carried out as part of it, and an arm or trigger is lost. The
+       other bits of the write are not issued on their own, so the counters
+       read 0 after it as after a plain core reset.
      - top_meet_reset_core_contents, in part: 0x3F while armed leaves
        CAPTURE_STATUS and CAPTURE_TRIGGER at 0 and both links restart within
        a hop of the core reset, and 0x31 while idle leaves CAPTURE_STATUS at

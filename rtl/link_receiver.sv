@@ -4,7 +4,8 @@
 // It finds the bit and word boundary by matching the frame pair against both
 // frame words at all four bit offsets, needs a run of good words and a hop marker
 // before it declares lock, and then writes every sample into the elastic-buffer
-// slot named by its hop index. The write index leaves in Gray code and, with the
+// slot named by its hop index. It drops the lock after four bad words in a row
+// or a hop marker missing on two hops running. The write index leaves in Gray code and, with the
 // lock flag, the clock toggle and the frame-error toggle, crosses into the core
 // through two-flop synchronizers. Each data pair is shifted by its committed
 // lag against the frame pair before it enters the history, and the receiver
@@ -100,6 +101,7 @@ module link_receiver
   state_t state;
   logic [5:0] run;
   logic [1:0] bad_run;
+  logic marker_missed;
   logic [3:0] index;
   logic index_known;
   logic [1:0] writes;
@@ -124,6 +126,7 @@ module link_receiver
       beat <= 4'd0;
       run <= '0;
       bad_run <= '0;
+      marker_missed <= 1'b0;
       index <= '0;
       index_known <= 1'b0;
     end else begin
@@ -154,16 +157,21 @@ module link_receiver
           end
         end
 
+        // A stream that moved by whole samples gives only two isolated bad
+        // words a hop, so a marker missing on two hops running drops the lock
+        // as well as a run of bad words does.
         default:
         if (complete) begin
           index <= next_index;
+          if (expect_hop) marker_missed <= !is_hop;
           if (good) begin
             bad_run <= '0;
           end else begin
             bad_run <= bad_run + 2'd1;
-            if (bad_run == 2'(LossRun - 1)) begin
+            if (bad_run == 2'(LossRun - 1) || (expect_hop && marker_missed)) begin
               state <= SEARCH;
               bad_run <= '0;
+              marker_missed <= 1'b0;
               index_known <= 1'b0;
             end
           end

@@ -335,13 +335,17 @@ module regfile
     end else begin
       {cmd_core_reset, cmd_eigen_reset, cmd_link_a_reset, cmd_link_b_reset,
        cmd_capture_arm, cmd_capture_trigger} <= '0;
+      // The core reset carries out the other actions itself. Issued beside
+      // it, a link reset would start its restart a clock before the core
+      // reset cuts it short and stop the edge clock without the divider
+      // reset.
       if (write_strobe && req_address == 15'h0002) begin
         cmd_core_reset      <= req_wdata[0];
-        cmd_eigen_reset     <= req_wdata[1];
-        cmd_link_a_reset    <= req_wdata[2];
-        cmd_link_b_reset    <= req_wdata[3];
-        cmd_capture_arm     <= req_wdata[4];
-        cmd_capture_trigger <= req_wdata[5];
+        cmd_eigen_reset     <= req_wdata[1] && !req_wdata[0];
+        cmd_link_a_reset    <= req_wdata[2] && !req_wdata[0];
+        cmd_link_b_reset    <= req_wdata[3] && !req_wdata[0];
+        cmd_capture_arm     <= req_wdata[4] && !req_wdata[0];
+        cmd_capture_trigger <= req_wdata[5] && !req_wdata[0];
       end
     end
   end

@@ -107,6 +107,14 @@ def load_table(path):
         entry["destination_patterns"] = [pattern(text) for text in entry["destinations"]]
         entry["bound_ns"] = evaluate(entry["bound"], periods) if "bound" in entry else None
         entry["skew_ns"] = evaluate(entry["skew"], periods) if "skew" in entry else None
+        if entry["method"] == "gray":
+            # the source may change once in each of its clocks, the destination samples once in each of its own
+            shorter = min(periods[clock] for clock in entry["from"] + entry["to"] if clock in periods)
+            if entry["skew_ns"] is None:
+                raise CheckError(f"crossing '{entry['name']}': Gray bus without a skew bound")
+            if entry["skew_ns"] > shorter + 1e-9:
+                raise CheckError(f"crossing '{entry['name']}': Gray bus skew bound {entry['skew_ns']:.2f} ns "
+                                 f"is longer than the shorter clock period {shorter:.2f} ns")
         entries.append(entry)
     return periods, entries
 
@@ -664,13 +672,14 @@ def rst_table(results):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--netlist", type=pathlib.Path, required=True,
+    parser.add_argument("--netlist", type=pathlib.Path,
                         help="synthesized netlist, checked alone and used for names in the routed ones")
     parser.add_argument("--seed-dir", type=pathlib.Path, action="append", default=[],
                         help="routed seed folder with routed.json, routed.sdf, report.json and pnr.log")
     parser.add_argument("--table", type=pathlib.Path, default=TABLE)
     parser.add_argument("--rst", type=pathlib.Path, help="write the first seed's table here as RST")
     parser.add_argument("--list", action="store_true", help="print every crossing bit")
+    parser.add_argument("--table-only", action="store_true", help="check the table alone")
     args = parser.parse_args()
 
     start = time.time()
@@ -678,6 +687,10 @@ def main():
     try:
         periods, entries = load_table(args.table)
         KNOWN_CLOCKS.update(periods)
+        if args.table_only:
+            print(f"{args.table}: {len(entries)} crossings")
+            print(f"PASS in {time.time() - start:.0f} s")
+            return 0
         if not args.netlist:
             raise CheckError("the synthesized netlist (--netlist) is needed for register names")
         design = Design(args.netlist)
