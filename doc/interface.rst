@@ -137,7 +137,9 @@ index expects it on two hops running, because a stream that moved by whole
 samples gives only two isolated bad words a hop. A single bad word of any
 kind only counts. While the link is locked, every frame word other than the
 expected one (the hop marker where the hop index expects it, the ordinary
-word elsewhere) counts once in CNT_FRAME_ERR. A clock that shows no edge
+word elsewhere) counts once in CNT_FRAME_ERR. A card's clock that stops or returns can
+add frame errors as well, in a number that is not specified. A clock that
+shows no edge
 for 48 core clocks (0.52 us) is taken as lost. That card's antennas are
 zero from the first sample read after the loss is detected and invalid
 from the next hop, CNT_CLKLOSS counts once, and the other card keeps
@@ -211,8 +213,11 @@ effect, which makes that prefetch harmless.
 A read returns the error word ``0xBAD0BAD0`` when its request reaches the
 core during a device or core reset, or when the core has not answered by
 the time its first bit is due, which cannot happen outside a reset at the
-specified SCLK rate. A read of capture memory while a capture is armed or
-running also returns the error word. CNT_SPI_ERROR counts an error word
+specified SCLK rate. After rst_n rises or PLL lock returns, the core is
+held in its core reset until 34 core clocks later, and an access whose
+request clock comes before then is treated as one in a device reset. A
+read returns the error word and a write is dropped. A read of capture
+memory while a capture is armed or running also returns the error word. CNT_SPI_ERROR counts an error word
 when the master clocks out its first bit, so a prefetched error word that
 is never shifted out is not counted.
 
@@ -611,8 +616,8 @@ does not lock on the pattern.
 ANT_VALID bits 15:0 are the valid mask of the hop the front end is
 presenting, the AND of link validity and ANT_ENABLE, with the antennas of
 data pairs held invalid by a failed training cleared. Bits 31:16 mark the
-antennas that are valid but left out of a vector set in use, so they are
-not yet nulled. They clear once every set in use was computed from a window
+antennas that are valid but left out of the vector of a nulled slot, so
+they are not yet nulled. With no slot nulled they read 0. They clear once every set in use was computed from a window
 in which those antennas were valid throughout, at most three windows after
 they return.
 
@@ -719,8 +724,8 @@ One whose frame pair failed sets bit 4 and commits nothing. A delay command
 sets bit 6 and writes the pair's delay into PAIR bits 6:0, and leaves the
 maps and the scan fields as they were. Bit 6 clears when a later scan
 commits delays, or at rst_n. A command that ends early (clock loss, link
-reset, pattern off or core reset while it runs) sets bit 5 (aborted) and
-commits nothing. Bit 0 follows the card's pattern mode.
+reset, pattern off or core reset while it runs) sets bit 5 (aborted),
+clears bit 1, leaves bit 2 clear and commits nothing. Bit 0 follows the card's pattern mode.
 
 TRAIN_STATUS, PAIR and MAP keep their values through a core reset. A core
 reset still ends pattern mode, so bit 0 clears, and a command in progress
@@ -1234,7 +1239,12 @@ Eigen domain
    * - Eigen reset (COMMAND bit 1) during a covariance readout or a solve
      - From the next hop every band passes through. The vector set being
        computed is dropped, and nulling returns at the hand-over of the
-       first window whose readout starts after the reset.
+       first window whose readout starts after the reset. A reset whose
+       request clock is two or more core clocks before the boundary into
+       window ``j`` keeps the readout of window ``j - 1``, and nulling
+       returns in window ``j + 1``. One whose request clock is one clock
+       before that boundary or later loses it, and nulling returns in
+       window ``j + 2``.
      - top_eigen_reset: resets at position 10 of window 3 and position 35
        of window 6, pass-through and return bit exact with the model
    * - Eigen reset and the late-solve counter

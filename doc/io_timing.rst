@@ -336,7 +336,9 @@ way to one domain and not another. The paths to the eight flops differ by
    * - Receive, each card
      - two clocks of that card, if its clock runs
    * - Core (``rst_device_core``, registers)
-     - two core clocks
+     - two core clocks. The register port answers only from the release
+       of ``rst_core``, so an access before then gets the error word or
+       has its write dropped
    * - Core units (``rst_core``)
      - 34 core clocks, 0.37 us, because of the 31-clock stretch
    * - Eigen

@@ -54,7 +54,8 @@ would stay locked with every sample in the wrong slot. A single bad word of
 any kind (a flipped bit, a marker where none is due, one missing marker)
 leaves the link locked. Errors on the data
 pairs cannot be seen. A few frame errors are also counted when a card's
-clock stops or returns, before the supervisor restarts the link.
+clock stops or returns, before the supervisor restarts the link. Their
+number is not specified.
 
 Each locked sample is written into the 16-slot elastic buffer at the slot
 named by its hop index. A slot is 192 bits, antenna ``a`` of the card in bits
@@ -493,8 +494,11 @@ samples slips again after every relock, about once every 5 us.
 Antenna validity
 ----------------
 
-A card is valid in a hop when its supervisor was ready (locked, with a good
-read since the last restart) and the read of slot 0 was good. ``in_mask`` is
+A card is valid in a hop when its supervisor was ready (locked, with
+seventeen in-window reads since it locked) and the read of slot 0 was good.
+After an alignment both cards are therefore invalid in hops 0 and 1 and
+valid from hop 2, because the supervisor is ready only after seventeen
+in-window reads. ``in_mask`` is
 that bit for the card's eight antennas ANDed with ANT_ENABLE, both sampled at
 the read of slot 0 and held for the hop. Invalid antennas are zero. A card
 whose clock stops or that slips in the middle of a hop keeps its mask bit
@@ -538,7 +542,7 @@ timed out and a link reset from COMMAND (which restarts it at any point).
    * - Lock published after two writes, synchronized into the core
      - about 30
      - 0.3 us
-   * - Sixteen in-window reads after lock, so every slot a valid hop reads
+   * - Seventeen in-window reads after lock, so every slot a valid hop reads
        was written since the lock, then the next slot 0 read
      - up to 396
      - up to 4.3 us
@@ -590,7 +594,8 @@ and both cards stay invalid. With card A locked, the core waits for A's index
 0 and places the read of slot 0 103 clocks later. With only card B locked, it
 waits for B's index 0 and places the read ``103 - offset`` clocks later,
 ``offset`` being the signed value in AB_OFFSET bits 9:0. The first read after
-alignment is slot 0, which is hop 0 of ``in_hop``.
+alignment is slot 0, which is hop 0 of ``in_hop``. Both cards are invalid
+in hops 0 and 1 and valid from hop 2 (see Antenna validity).
 
 The offset is measured whenever both cards are locked, as the core clock of
 B's index 0 minus that of A's, wrapped to -96 to 95, and shown in LINK_STATUS

@@ -78,7 +78,10 @@ Units and files
      - ``spi_port``, ``regfile``, ``capture`` (``rtl/spi_port.sv``,
        ``rtl/regfile.sv``, ``rtl/capture.sv``)
      - spi, core
-   * - Block RAMs instantiated by hand (tap RAMs and band energies)
+   * - Block RAMs instantiated by hand (tap RAMs and band energies), each
+       a DP16KD with its ports gathered into buses. No instance writes
+       through a port in a clock in which that port's reset is high,
+       because the primitive may drop such a write
      - ``ebr`` (``rtl/ebr.sv``)
      - core
    * - Top level

@@ -174,6 +174,9 @@ antenna is valid in hop ``h`` when its card's link was locked and valid at
 the start of hop ``h``, its bit in the antenna enable register is set and
 its data pair is not held invalid by a failed training (see Link training
 and test modes). The mask is sampled once per hop, at the hop boundary.
+After an alignment both cards are invalid in hops 0 and 1 and valid from
+hop 2, because a card's link supervisor is ready only after seventeen
+in-window reads.
 
 An invalid antenna's input samples are replaced by zero for the whole hop,
 and its band samples of that hop are replaced by zero at the analysis bank
@@ -500,7 +503,9 @@ performance record gives the model's figure.
 
 A fresh slot holds only the hops since its fresh start, so a new band or a
 reassigned slot is nulled from the first hand-over of vectors computed for
-it, two windows after it was assigned, as with the block window. A card
+it, two windows after it was assigned (three for a band that holds a slot
+from window 0, because window 0 has no antenna valid throughout), as with
+the block window. A card
 that is lost at hop 200 of window ``k`` and returns at hop 100 of window
 ``k + 1`` makes every used slot fresh at window ``k + 2``, the first window
 whose mask holds it again, and its antennas are nulled from window
@@ -1090,6 +1095,12 @@ frame words that come before its lock drops, and the first of them is read
 before the card's antennas go down, so one sample of pattern reaches the
 covariance and, in flagged bands, all sixteen outputs. The card may be
 switched as soon as the pattern-on write's SPI frame has ended.
+
+While a command of the card runs, the card keeps its pattern. To end a scan
+early, write pattern off first and switch the card afterwards. A card
+switched back first lets its scan finish on normal data, every data pair
+then fails on its lag and is held invalid, and the card's antennas stay
+zero until the next training.
 
 Training control
 ~~~~~~~~~~~~~~~~
