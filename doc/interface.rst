@@ -132,10 +132,11 @@ Before that both links stay invalid and the baseband link carries no frame
 words.
 
 A receiver locks after 32 good frame words in a row. It drops lock after
-four bad ones in a row, or when the hop marker is missing where its hop
-index expects it on two hops running, because a stream that moved by whole
-samples gives only two isolated bad words a hop. A single bad word of any
-kind only counts. While the link is locked, every frame word other than the
+four bad ones in a row, or after two marker errors with no good marker
+between them, a marker error being a hop marker missing where the hop
+index expects it or a marker where none is due. A stream that moved by
+whole samples gives exactly such a pair, so it is caught within a hop. A
+single bad word of any kind only counts. While the link is locked, every frame word other than the
 expected one (the hop marker where the hop index expects it, the ordinary
 word elsewhere) counts once in CNT_FRAME_ERR. A card's clock that stops or returns can
 add frame errors as well, in a number that is not specified. A clock that

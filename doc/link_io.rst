@@ -45,14 +45,19 @@ declares lock. A bad word during that run sends it back to the search.
 Once locked, the hop index runs on from the marker, and the receiver expects
 the marker exactly when the index wraps to 0. A frame word that is not the
 expected one counts as a frame error, and the data of that sample is still
-written. Four bad frame words in a row drop the lock, and so does a
-marker missing where the index expects it on two hops running. A stream
+written. Four bad frame words in a row drop the lock, and so do two marker
+errors with no good marker between them. A marker error is a marker
+missing where the index expects it or a marker where none is due. A stream
 that moved by whole samples, after its framing restarted or after a clock
 stop shorter than the loss threshold, shows its marker in the wrong sample
-and gives only two isolated bad words a hop, so without the second rule it
-would stay locked with every sample in the wrong slot. A single bad word of
-any kind (a flipped bit, a marker where none is due, one missing marker)
-leaves the link locked. Errors on the data
+and gives only two isolated bad words a hop, a missing marker and a
+misplaced one. Without the second rule it would stay locked with every
+sample in the wrong slot. With it, the lock drops at the second of the
+two, at most a hop after the move, and the samples written between the
+move and the drop are in the wrong slots. Those that the core reads before
+it sees the lock drop leave out of step (see the known issues in the
+README). A single bad word of any kind (a flipped bit, a marker where none
+is due, one missing marker) leaves the link locked. Errors on the data
 pairs cannot be seen. A few frame errors are also counted when a card's
 clock stops or returns, before the supervisor restarts the link. Their
 number is not specified.

@@ -5,11 +5,12 @@
 // frame words at all four bit offsets, needs a run of good words and a hop marker
 // before it declares lock, and then writes every sample into the elastic-buffer
 // slot named by its hop index. It drops the lock after four bad words in a row
-// or a hop marker missing on two hops running. The write index leaves in Gray code and, with the
-// lock flag, the clock toggle and the frame-error toggle, crosses into the core
-// through two-flop synchronizers. Each data pair is shifted by its committed
-// lag against the frame pair before it enters the history, and the receiver
-// stays in its search while the trainer restores the delays.
+// or two marker errors (a marker missing where expected, or one where none is
+// due) with no good marker between them. The write index leaves in Gray code
+// and, with the lock flag, the clock toggle and the frame-error toggle, crosses
+// into the core through two-flop synchronizers. Each data pair is shifted by
+// its committed lag against the frame pair before it enters the history, and
+// the receiver stays in its search while the trainer restores the delays.
 module link_receiver
   import nuller_pkg::*;
 (
@@ -101,7 +102,7 @@ module link_receiver
   state_t state;
   logic [5:0] run;
   logic [1:0] bad_run;
-  logic marker_missed;
+  logic marker_error;
   logic [3:0] index;
   logic index_known;
   logic [1:0] writes;
@@ -126,7 +127,7 @@ module link_receiver
       beat <= 4'd0;
       run <= '0;
       bad_run <= '0;
-      marker_missed <= 1'b0;
+      marker_error <= 1'b0;
       index <= '0;
       index_known <= 1'b0;
     end else begin
@@ -158,20 +159,22 @@ module link_receiver
         end
 
         // A stream that moved by whole samples gives only two isolated bad
-        // words a hop, so a marker missing on two hops running drops the lock
-        // as well as a run of bad words does.
+        // words a hop, a marker missing where expected and one where none is
+        // due. Two such marker errors with no good marker between them drop
+        // the lock at once, as a run of bad words does.
         default:
         if (complete) begin
           index <= next_index;
-          if (expect_hop) marker_missed <= !is_hop;
+          if (expect_hop && is_hop) marker_error <= 1'b0;
+          else if (expect_hop || is_hop) marker_error <= 1'b1;
           if (good) begin
             bad_run <= '0;
           end else begin
             bad_run <= bad_run + 2'd1;
-            if (bad_run == 2'(LossRun - 1) || (expect_hop && marker_missed)) begin
+            if (bad_run == 2'(LossRun - 1) || ((expect_hop || is_hop) && marker_error)) begin
               state <= SEARCH;
               bad_run <= '0;
-              marker_missed <= 1'b0;
+              marker_error <= 1'b0;
               index_known <= 1'b0;
             end
           end
