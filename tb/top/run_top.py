@@ -219,6 +219,9 @@ class Logs:
         self.pair_settings = []
         self.prbs_blocks = []
         self.link_states = []
+        self.shifts = []
+        self.stops = []
+        self.resumes = []
         self.parse(run)
 
     def parse(self, run):
@@ -273,6 +276,12 @@ class Logs:
                 self.flips.append((int(f[1]), int(f[2]), int(f[3]), int(f[4]), float(f[5])))
             elif kind == "link_state":
                 self.link_states.append((int(f[1]), int(f[2]), float(f[3])))
+            elif kind == "shift":
+                self.shifts.append((int(f[1]), int(f[2]), int(f[3]), int(f[4]), float(f[5])))
+            elif kind == "stop":
+                self.stops.append((int(f[1]), int(f[2]), int(f[3]), float(f[4])))
+            elif kind == "resume":
+                self.resumes.append((int(f[1]), int(f[2]), float(f[3])))
             elif kind in ("pair_skew", "pair_jitter"):
                 self.pair_settings.append((kind[5:], int(f[1]), int(f[2]), float(f[3]), float(f[4])))
         for line in (run / "baseband.log").read_text().splitlines():
@@ -362,6 +371,7 @@ class Segment:
         self.shifts = set()
         self.received = {}
         self.untrained_damaged = 0
+        self.fault_hops = []
 
 
 def renumber_hops(logs):
@@ -492,6 +502,7 @@ def model_input(segment, logs, pins, check, untrained=()):
                     first_damaged = f", first at hop {h} index {damaged[0]} card {'AB'[card]}"
                 differing += len(damaged)
                 continue
+            segment.fault_hops.append((h, card, len(damaged)))
             for i in range(HOP):
                 x[bank, 16 * h + i] = presented[(h, i)][bank]
     check.require(differing == 0, f"segment {segment.index}: {differing} presented card samples differ "
@@ -1031,6 +1042,61 @@ def check_card_loss(check, ctx):
     nulled = nulled_hops(segment)
     check.require(nulled.sum() >= 16, "no nulling around the card loss")
     check_counter(check, logs, "clock_loss_a", 1)
+
+
+def link_events(check, logs):
+    """Stream moves and short stops as (time, card, kind, samples), each stop checked to span whole samples."""
+    events = [(t, card, "shift", samples) for card, samples, _, _, t in logs.shifts]
+    for card, samples, k, t in logs.stops:
+        resumed = [(rk, rt) for rc, rk, rt in logs.resumes if rc == card and rk > k]
+        if not check.require(resumed, f"card {'AB'[card]} stopped at {t:.1f} ns and never resumed"):
+            continue
+        rk, rt = resumed[0]
+        clocks = (rt - t) / CORE_PERIOD
+        check.require(k % 48 == 0 and rk - k == 48 * samples and abs(clocks - 12 * samples) < 0.01,
+                      f"card {'AB'[card]} stopped from bit {k} to bit {rk} ({clocks:.3f} core clocks), "
+                      f"not {samples} whole samples from a word boundary")
+        check.note(f"card {'AB'[card]} stopped for {rk - k} bits ({clocks:.3f} core clocks) at {t:.1f} ns")
+        events.append((t, card, "stop", samples))
+    return sorted(events)
+
+
+def check_link_events(check, ctx):
+    """After each move or short stop of its stream a card goes invalid within two hops, is valid again within
+    1 ms and stays valid, with at most one hop of its samples taken as presented before it went invalid."""
+    logs, case = ctx.logs, ctx.case
+    events = link_events(check, logs)
+    if not check.require(len(events) == case["link_events"],
+                         f"{len(events)} stream moves or stops logged, {case['link_events']} expected"):
+        return
+    if not check.require(len(ctx.segments) == 1, f"{len(ctx.segments)} alignments, the core must not realign"):
+        return
+    segment = ctx.segments[0]
+    for n, (t, card, kind, samples) in enumerate(events):
+        name = f"{kind} of {samples} on card {'AB'[card]} at {t / 1000:.1f} us"
+        bank = 0xFF << (8 * card)
+        until = events[n + 1][0] if n + 1 < len(events) else math.inf
+        after = [(h, mask & bank, ht) for h, mask, ht in segment.hops if t < ht < until]
+        partial = [h for h, mask, _ in after if mask not in (0, bank)]
+        check.require(not partial, f"{name}: card partly valid in hops {partial[:4]}")
+        invalid = [k for k, (_, mask, _) in enumerate(after) if mask == 0]
+        if not check.require(invalid, f"{name}: card never invalid afterwards"):
+            continue
+        check.require(invalid[0] <= 2, f"{name}: card still valid {invalid[0]} hops later")
+        back = [k for k in range(invalid[0], len(after)) if after[k][1] == bank]
+        if not check.require(back, f"{name}: card never valid again"):
+            continue
+        relock = after[back[0]][2] - t
+        check.require(relock < 1.0e6, f"{name}: valid again only after {relock / 1000:.1f} us")
+        dropped = [after[k][0] for k in range(back[0], len(after)) if after[k][1] != bank]
+        check.require(not dropped, f"{name}: card invalid again at hops {dropped[:4]} after its relock")
+        first, last = after[0][0], after[back[0]][0]
+        taken = [(h, count) for h, c, count in segment.fault_hops if c == card and first <= h < last]
+        check.require(len(taken) <= 1, f"{name}: samples of hops {[h for h, _ in taken]} taken as presented")
+        check.note(f"{name}: invalid in hops {after[invalid[0]][0]} to {after[back[0] - 1][0]}, valid again "
+                   f"{relock / 1000:.2f} us after it, "
+                   + (f"{taken[0][1]} samples of hop {taken[0][0]} taken as presented" if taken else
+                      "no sample taken as presented"))
 
 
 def check_card_skew(check, ctx):
@@ -1955,6 +2021,9 @@ CHECKS = {
     "frame_loss": [check_frame_loss, check_expected_reads],
     "card_skew": [check_card_skew, check_expected_reads],
     "card_loss": [check_card_loss, check_expected_reads],
+    "link_marker_shift": [check_link_events, check_expected_reads],
+    "link_short_stop": [check_link_events, check_expected_reads],
+    "reset_core_link_bits": [check_meetings, check_expected_reads],
     "adjacent_bands": [check_adjacent, check_expected_reads],
     "slot_reassign": [check_slot_reassign, check_expected_reads],
     "resets": [check_resets],
@@ -3051,6 +3120,8 @@ def run_test(name, binary, standin, wall_limit, plant=None, coverage=None, segme
                      f"+delayf_step_ps={case.get('delayf_step_ps', 25)}",
                      f"+capture_setup_ps={case.get('capture_setup_ps', CAPTURE_SETUP_PS)}",
                      f"+capture_hold_ps={case.get('capture_hold_ps', CAPTURE_HOLD_PS)}"]
+        for card, amplitude in zip("ab", case.get("wander_ns", [])):
+            arguments.append(f"+wander_{card}_ns={amplitude}")
         if coverage is not None:
             data = coverage / f"{name}.dat"
             data.unlink(missing_ok=True)

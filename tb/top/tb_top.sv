@@ -120,6 +120,7 @@ module tb_top;
   logic [4:0] ring_bits[2][RingBits];
   bit ring_mark[2][RingBits];
   longint ring_index[2][RingBits];
+  longint ring_sample[2][RingBits];
   bit [1:0] pattern_request = '0;
   bit [1:0] pattern_on = '0;
   logic [6:0] pattern_state[2] = '{7'h7F, 7'h7F};
@@ -134,6 +135,17 @@ module tb_top;
     for (int c = 0; c < 2; c++)
       for (int r = 0; r < RingBits; r++) ring_index[c][r] = -1;
 
+  // stream moves and short stops
+  // A move takes effect at the word boundary of the card's next hop marker,
+  // after which the card sends sample n - delay in its sample period n, so
+  // its clock keeps its phase and the markers move by whole samples. A stop
+  // also starts at a marker's word boundary and holds the clock and every
+  // pair low for whole samples while the card's time runs on.
+  int stream_delay[2] = '{0, 0};
+  int stream_pending[2] = '{0, 0};
+  int stop_request[2] = '{0, 0};
+  longint stop_end[2] = '{-1, -1};
+
   // In pattern mode all five pairs carry PRBS-7 (x^7 + x^6 + 1, started from
   // all ones at the word boundary where the mode changes) and the stimulus
   // is passed over, so normal data resumes on its own sample.
@@ -142,9 +154,16 @@ module tb_top;
     int j;
     logic [239:0] w;
     logic [4:0] bits;
-    n = k / 48;
     j = int'(k % 48);
-    if (n >= card_samples[c]) return 1'b0;
+    n = k / 48 - stream_delay[c];
+    if (n < 0 || n >= card_samples[c]) return 1'b0;
+    if (j == 0 && stream_pending[c] != 0 && !pattern_on[c] && card_words[c][n][239:192] == FrameHop) begin
+      stream_delay[c] += stream_pending[c];
+      $fwrite(events_fd, "shift %0d %0d %0d %0d %0.4f\n", c, stream_pending[c], k, n, bit_time(c, k));
+      stream_pending[c] = 0;
+      n = k / 48 - stream_delay[c];
+      if (n < 0 || n >= card_samples[c]) return 1'b0;
+    end
     if (j == 0 && pattern_on[c] != pattern_request[c]) begin
       pattern_on[c] = pattern_request[c];
       pattern_state[c] = 7'h7F;
@@ -168,6 +187,7 @@ module tb_top;
       end
     ring_bits[c][k%RingBits] = bits;
     ring_index[c][k%RingBits] = k;
+    ring_sample[c][k%RingBits] = n;
     return 1'b1;
   endfunction
 
@@ -201,9 +221,19 @@ module tb_top;
           chosen++;
         end
         #(t - $realtime);
+        if (k % 48 == 0 && stop_request[c] > 0 && card_running[c] && ring_mark[c][k%RingBits]) begin
+          card_running[c] = 1'b0;
+          stop_end[c] = k + 48 * stop_request[c];
+          $fwrite(events_fd, "stop %0d %0d %0d %0.4f\n", c, stop_request[c], k, $realtime);
+          stop_request[c] = 0;
+        end else if (k == stop_end[c]) begin
+          card_running[c] = 1'b1;
+          stop_end[c] = -1;
+          $fwrite(events_fd, "resume %0d %0d %0.4f\n", c, k, $realtime);
+        end
         for (int p = 0; p < 5; p++) if (!pair_moved[c][p]) drive_pair(c, p, pair_value(c, p, k));
         if (ring_mark[c][k%RingBits] && card_running[c] && frame_running[c])
-          $fwrite(events_fd, "mark %0d %0d %0.4f\n", c, k / 48, $realtime);
+          $fwrite(events_fd, "mark %0d %0d %0.4f\n", c, ring_sample[c][k%RingBits], $realtime);
         t = t + BitPeriod / 2.0;
         if (t > $realtime) #(t - $realtime);
         card_clk[c] = card_running[c] && (k % 2 == 0);
@@ -958,6 +988,12 @@ module tb_top;
                 || pair_jitter[c][p] > JitterLimit || pair_jitter[c][p] < 0.0)
               $fatal(1, "line %0d: pair %0d of card %0d outside the skew or jitter the testbench drives", line_number, p, c);
         $fwrite(events_fd, "%s %0d %0d %0.4f %0.4f\n", command, text == "A" ? 0 : 1, count, delay, $realtime);
+      end else if (command == "shift" || command == "stop") begin
+        got = $sscanf(line, "%s %s %d", command, text, count);
+        if (got != 3 || (text != "A" && text != "B") || (command == "stop" && count < 1))
+          $fatal(1, "line %0d: %s A|B SAMPLES", line_number, command);
+        if (command == "shift") stream_pending[text == "A" ? 0 : 1] = count;
+        else stop_request[text == "A" ? 0 : 1] = count;
       end else if (command == "pattern") begin
         got = $sscanf(line, "%s %s %d", command, text, count);
         if (got != 3 || (text != "A" && text != "B")) $fatal(1, "line %0d: pattern A|B 0|1", line_number);
@@ -1033,6 +1069,9 @@ module tb_top;
     spi_fd = $fopen({run_dir, "/spi.log"}, "w");
     if (events_fd == 0 || baseband_fd == 0 || spi_fd == 0) $fatal(1, "cannot write logs in %s", run_dir);
     if ($value$plusargs("delayf_step_ps=%f", step_ps)) $fwrite(events_fd, "config delayf_step_ps %0.3f\n", step_ps);
+    for (int c = 0; c < 2; c++)
+      if ($value$plusargs(c == 0 ? "wander_a_ns=%f" : "wander_b_ns=%f", wander_amplitude[c]))
+        $fwrite(events_fd, "config wander_ns %0d %0.3f\n", c, wander_amplitude[c]);
     load_card(0, "card_a.hex");
     load_card(1, "card_b.hex");
 
