@@ -1220,6 +1220,35 @@ Links and antennas
      - top_meet_link_slip_loss: card B stops its clock at 24 phases one core
        clock apart, and every time CNT_CLKLOSS_B reads 1 and CNT_SLIP_B 0.
        Whether each stop slipped first is not observed
+   * - A card's stream moves by whole samples while its clock runs on in
+       phase, within the tolerated skew (card B's framing restarted three
+       samples later at one of its hop markers)
+     - The lock drops where the marker is missing for the second hop
+       running (see Link timing). The card is invalid until it has relocked
+       on its markers within 1 ms, and then its samples leave on their own
+       hop index at the same latency. No slip or clock loss is counted.
+     - top_link_marker_shift: card B is invalid within two hops, valid
+       again within 1 ms and from then on, and all sixteen antennas are bit
+       exact at the same latency, with nothing flagged. CNT_FRAME_ERR_B
+       reads 3 (the missing marker, the marker where none is due and the
+       second missing marker) and still 3 30 hops later, and the slip and
+       clock-loss counters read 0. The hop in which the stream moved still
+       reaches the datapath out of step with the card valid, and the test
+       takes that one hop as the front end presented it. A move inside a
+       hop is not tested
+   * - A card's clock and lines stop for less than 48 core clocks while its
+       sampling runs on, so its stream resumes whole samples ahead of the
+       receiver's hop index
+     - No clock loss is counted. The lock drops and the card relocks as
+       for a moved stream.
+     - top_link_short_stop: card A stops for exactly 12, 24 and 36 core
+       clocks (one to three samples from the word boundary of a hop
+       marker). After each stop the card is invalid within two hops, valid
+       again within 1 ms and from then on, and bit exact at the same
+       latency. CNT_FRAME_ERR_A counts at least 3 and no more 20 hops
+       later, and CNT_CLKLOSS_A and CNT_SLIP_A read 0. As above, the hop of
+       the stop is taken as presented, and a stop inside a hop is not
+       tested
    * - Core reset while card A is absent
      - The core aligns to card B shifted by AB_OFFSET. Card A returns at
        the same sample mapping and latency.
@@ -1595,8 +1624,15 @@ at 100 MHz and writes at 250 MHz with 5 ns lead, lag and gap.
      - top_meet_reset_core_contents, in part: 0x3F while armed leaves
        CAPTURE_STATUS and CAPTURE_TRIGGER at 0 and both links restart within
        a hop of the core reset, and 0x31 while idle leaves CAPTURE_STATUS at
-       0 150 hops later. A plain core reset restarts the links in the same
-       way and resets the eigen domain, so those bits are not told apart
+       0 150 hops later. Once the core has realigned and both cards are
+       valid again, CNT_SLIP_A to CNT_SPI_ERROR read 0 20 hops after the 0x3F
+       write. top_reset_core_link_bits: 0x01, 0x05, 0x09, 0x0D and 0x3F
+       written in turn with both cards valid and nothing flagged. Each
+       realigns with the AB_OFFSET kept through the reset, CNT_SLIP_A to
+       CNT_FRAME_ERR_B read 0 20 hops later, and every alignment is bit
+       exact at the same latency. A plain core reset restarts the links in
+       the same way and resets the eigen domain, so those bits are not told
+       apart
    * - Link or eigen reset and an SPI access
      - The register port is not affected.
      - top_resets: ID and VERSION read right after each link and eigen

@@ -824,6 +824,8 @@ def check_expected_reads(check, ctx):
             mask, value = int(mask, 16), int(value, 16)
             check.require(values[-1] & mask == value,
                           f"read {label} = {values[-1]:#010x}, {value:#010x} under mask {mask:#010x} expected")
+    for label, (low, high) in ctx.case.get("expect_range", {}).items():
+        check_counter(check, logs, label, low, math.inf if high is None else high)
     for first, second in ctx.case.get("expect_equal", []):
         a, b = logs.read_values(first), logs.read_values(second)
         if check.require(a and b, f"reads {first} and {second} missing"):

@@ -43,7 +43,7 @@ first):
 
 It regenerates every generated file and compares it with the committed
 copy, checks the constraints, lints the RTL, runs the model tests, the unit
-testbenches, 53 top-level tests at the pins (Verilator) and the four-state
+testbenches, 57 top-level tests at the pins (Verilator) and the four-state
 run (Icarus), synthesizes the whole design and packs it for the device,
 checks every clock crossing in the netlist and runs the planted-fault
 table. The full-size runs are outside CI:
@@ -53,7 +53,7 @@ table. The full-size runs are outside CI:
 | `make pnr` | place and route on seeds 1 to 4 side by side, then per seed every endpoint's slack, every crossing bit against its bound, hold with the clock network, the clock check, the pin delays, the floorplan use and a placement picture; all in `build/pnr/` |
 | `make perf` | full-size performance measurements in the model, record in `runs/perf-full.md` |
 | `make long` | the full-length run (eight 1 ms windows at the stated rates) in Verilator, then the same logs with each planted wrong expectation |
-| `make coverage` | line coverage of `rtl/` by all 77 top-level tests, and by the unit testbenches beside it |
+| `make coverage` | line coverage of `rtl/` by all 80 top-level tests, and by the unit testbenches beside it |
 | `make netlist` | the smoke test on the synthesized netlist at the pins |
 | `make release` | all of the above and `make test`, with `-k` so that one failure hides no other |
 
@@ -87,6 +87,21 @@ it back. `meet_reset_core_fast` also sweeps FORGET_SHIFT writes across the
 end of a core reset, and the FORGET_SHIFT of 3 that
 `meet_reset_core_contents` keeps across a core reset now sets the shift the
 datapath uses.
+
+Four tests in CI cover the receive lock rule and a core reset written with
+other COMMAND bits. `link_marker_shift` moves card B's stream three samples
+later at one of its hop markers while its clock runs on in phase, and
+`link_short_stop` stops card A's clock and lines for 12, 24 and 36 core
+clocks from a hop marker while its sampling runs on. In both the card must
+go invalid within two hops, be valid again within 1 ms and stay valid, bit
+exact at the same latency, and its CNT_FRAME_ERR must not count after the
+relock. The lock drops only at the second missing marker, so the hop in
+which the stream moved reaches the datapath out of step with the card still
+valid, and the model takes that one hop as the front end presented it. An
+event inside a hop is not tested. `reset_core_link_bits` writes COMMAND
+0x01, 0x05, 0x09, 0x0D and 0x3F in turn and reads CNT_SLIP_A to
+CNT_FRAME_ERR_B as 0 after each, and `meet_reset_core_contents` now reads
+every counter after its 0x3F write too.
 
 `build/` is meant to be a link to a folder outside the checkout. Every stage
 of `make synth` and `make pnr` is skipped only when the content of its
