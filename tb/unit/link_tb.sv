@@ -136,9 +136,33 @@ module link_tb;
         && (n - error_first[c]) / error_stride < error_count[c];
   endfunction
 
+  // whole-sample displacement of a card's stream and single frame-word faults
+  // From word shift_from on, the card sends sample n - shift_after in word n
+  // (shift_before until then), and its clock runs on in phase.
+  longint shift_from[2] = '{0, 0};
+  int shift_before[2] = '{0, 0};
+  int shift_after[2] = '{0, 0};
+  logic [47:0] frame_fault[longint];
+
+  function automatic int wrap_sample(longint m);
+    return int'(((m % Samples) + Samples) % Samples);
+  endfunction
+
+  function automatic longint sample_of(int c, longint n);
+    return n - (n >= shift_from[c] ? shift_after[c] : shift_before[c]);
+  endfunction
+
+  function automatic logic [239:0] pin_word(int c, longint n);
+    logic [239:0] w;
+    w = card_words[c][wrap_sample(sample_of(c, n))];
+    if (frame_error_at(c, n)) w[202] = !w[202];
+    if (frame_fault.exists(2 * n + c)) w[239:192] = frame_fault[2*n+c];
+    return w;
+  endfunction
+
   for (genvar c = 0; c < 2; c++) begin : g_card
     initial begin
-      longint k, n;
+      longint k, n, word_number;
       int j;
       real t;
       logic [239:0] w;
@@ -146,6 +170,7 @@ module link_tb;
       card_frame[c] = 1'b0;
       card_data[c] = '0;
       k = 0;
+      word_number = -1;
       forever begin
         t = bit_time(c, k);
         if (t < $realtime) begin
@@ -155,8 +180,10 @@ module link_tb;
         #(t - $realtime);
         n = k / 48;
         j = int'(k % 48);
-        w = card_words[c][n%Samples];
-        if (frame_error_at(c, n)) w[202] = !w[202];
+        if (n != word_number) begin
+          w = pin_word(c, n);
+          word_number = n;
+        end
         if (card_running[c]) begin
           for (int p = 0; p < 4; p++) card_data[c][p] = w[48*p+47-j];
           card_frame[c] = w[192+47-j];
@@ -261,14 +288,21 @@ module link_tb;
   int losses[2] = '{0, 0};
   int frame_errors[2] = '{0, 0};
   int presented = 0;
+  int checked_card[2] = '{0, 0};
+  bit shift_window[2] = '{1'b0, 1'b0};
 
   function automatic real magnitude(input real x);
     return x < 0.0 ? -x : x;
   endfunction
 
-  task automatic fail(input string message);
+  task automatic fail(input string message, input bit show = 1'b0);
     errors++;
-    if (errors <= 20) $display("%t ERROR %s", $realtime, message);
+    if (errors <= 20 || show) $display("%t ERROR %s", $realtime, message);
+  endtask
+
+  // a failed case is always shown, however many sample errors came before
+  task automatic miss(input string message);
+    fail(message, 1'b1);
   endtask
 
   always @(posedge clk)
@@ -276,6 +310,20 @@ module link_tb;
       if (slip_event[c]) slips[c]++;
       if (clock_loss_event[c]) losses[c]++;
       if (frame_error_event[c]) frame_errors[c]++;
+    end
+
+  // lock drops as the front end sees them, LINK_STATUS bits 1 and 5
+  int drops[2] = '{0, 0};
+  real drop_time[2] = '{0.0, 0.0};
+  bit [1:0] lock_previous = '0;
+
+  always @(posedge clk)
+    for (int c = 0; c < 2; c++) begin
+      if (lock_previous[c] && !link_status[4*c+1]) begin
+        drops[c]++;
+        drop_time[c] = $realtime;
+      end
+      lock_previous[c] = link_status[4*c+1];
     end
 
   // no unknown control output once out of reset
@@ -297,7 +345,7 @@ module link_tb;
     if (!rst && in_valid) begin
       real t, latency;
       longint n, estimate;
-      logic [191:0] got, want;
+      logic [191:0] got, want, displaced;
       presented++;
       t = $realtime;
 
@@ -332,11 +380,21 @@ module link_tb;
         want = card_samples[c][n%Samples];
         if (expect_valid[c] != EITHER && in_mask[8*c+:8] != (expect_valid[c] ? 8'hFF : 8'h00))
           fail($sformatf("card %0d mask %02x", c, in_mask[8*c+:8]));
+
+        // Until the receiver sees the displacement it writes the new stream
+        // at its old hop index, so sample n's slot holds the displaced one.
+        displaced = card_samples[c][wrap_sample(n - shift_after[c] + shift_before[c])];
         for (int a = 0; a < 8; a++)
-          if (!in_mask[8*c+a]) want[24*a+:24] = '0;
-        if (got != want && !(allow_zero[c] && got == '0))
+          if (!in_mask[8*c+a]) begin
+            want[24*a+:24] = '0;
+            displaced[24*a+:24] = '0;
+          end
+        if (got != want && !(allow_zero[c] && got == '0) && !(shift_window[c] && got == displaced))
           fail($sformatf("card %0d sample %0d: got %h want %h", c, n, got, want));
-        if (in_mask[8*c] && got == want) checked++;
+        if (in_mask[8*c] && got == want) begin
+          checked++;
+          checked_card[c]++;
+        end
       end
     end
 
@@ -456,9 +514,214 @@ module link_tb;
     $display("%t measured A-to-B offset %0d core clocks, loaded", $realtime, $signed(link_status[25:16]));
   endtask
 
+  // receive lock rule
+  localparam logic [47:0] FrameWord = FRAME_WORD[47:0];
+  localparam logic [47:0] FrameHop = FRAME_HOP[47:0];
+  localparam logic [47:0] FlippedWord = FrameWord ^ 48'h400;
+
+  // From the last bit of a frame word at the pins to LINK_STATUS the
+  // receiver and its synchronizers take about ten core clocks, so a drop
+  // decided on that word must show within two more sample periods. The next
+  // marker that could be judged is sixteen samples later.
+  localparam real DropAllowance = 2.0 * SamplePeriod;
+
+  int faults_sent;
+  int mark_errors[2], mark_drops[2], mark_slips[2], mark_checked[2];
+  real mark_time;
+
+  task automatic wait_until(input real t);
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
+  function automatic longint word_now(int c);
+    return longint'($floor(($realtime - CardStart) / SamplePeriod)) - card_skew[c];
+  endfunction
+
+  function automatic real word_end(int c, longint n);
+    return bit_time(c, 48 * (n + 1));
+  endfunction
+
+  // first word at or after n where the locked receiver expects a hop marker
+  function automatic longint next_marker(int c, longint n);
+    while (sample_of(c, n) % 16 != 0) n++;
+    return n;
+  endfunction
+
+  task automatic mark();
+    faults_sent = 0;
+    mark_time = $realtime;
+    for (int c = 0; c < 2; c++) begin
+      mark_errors[c] = frame_errors[c];
+      mark_drops[c] = drops[c];
+      mark_slips[c] = slips[c];
+      mark_checked[c] = checked_card[c];
+    end
+  endtask
+
+  task automatic fault(input int c, input longint n, input logic [47:0] frame);
+    frame_fault[2*n+c] = frame;
+    faults_sent++;
+  endtask
+
+  // both links stayed locked, card c counted every bad word once and its
+  // samples kept arriving bit exact
+  task automatic judge_kept(input int c, input string what);
+    int samples;
+    samples = int'(($realtime - mark_time) / SamplePeriod);
+    $display("%t card %0d %s: %0d frame errors of %0d sent, %0d drops, %0d of about %0d samples exact", $realtime,
+             c, what, frame_errors[c] - mark_errors[c], faults_sent, drops[c] - mark_drops[c],
+             checked_card[c] - mark_checked[c], samples);
+    if (frame_errors[c] - mark_errors[c] != faults_sent)
+      miss($sformatf("card %0d %s: %0d frame errors counted, %0d sent", c, what, frame_errors[c] - mark_errors[c],
+                     faults_sent));
+    for (int other = 0; other < 2; other++)
+      if (drops[other] != mark_drops[other]) miss($sformatf("card %0d %s: card %0d lost lock", c, what, other));
+    if (slips[c] != mark_slips[c]) miss($sformatf("card %0d %s: slip", c, what));
+    if (checked_card[c] - mark_checked[c] < samples - 2)
+      miss($sformatf("card %0d %s: only %0d of %0d samples delivered exact", c, what,
+                     checked_card[c] - mark_checked[c], samples));
+
+    // a card that lost its lock is let relock before the next case
+    if (drops[c] != mark_drops[c]) begin
+      expect_valid[c] = EITHER;
+      allow_zero[c] = 1'b1;
+      settle(c);
+    end
+  endtask
+
+  // Card c's lock must drop after the end of word first and within the
+  // allowance after it. A lock that holds is counted as a miss, and the link
+  // is then restarted from the register so that the next case starts clean.
+  task automatic wait_drop(input int c, input longint first, input string what);
+    real earliest;
+    earliest = word_end(c, first);
+    while (drops[c] == mark_drops[c] && $realtime < earliest + DropAllowance) @(posedge clk);
+    if (drops[c] == mark_drops[c]) begin
+      miss($sformatf("card %0d %s: still locked %0.1f ns after word %0d ended", c, what, $realtime - earliest,
+                     first));
+      @(negedge clk) link_reset[c] <= 1'b1;
+      @(negedge clk) link_reset[c] <= 1'b0;
+    end else begin
+      $display("%t card %0d %s: lock dropped %0.1f ns after word %0d ended", $realtime, c, what,
+               drop_time[c] - earliest, first);
+      if (drop_time[c] < earliest) miss($sformatf("card %0d %s: lock dropped before word %0d ended", c, what, first));
+    end
+  endtask
+
+  // Card c relocks and is bit exact at the old latency for two hops, while
+  // the other card flows on untouched.
+  task automatic relock(input int c, input string what);
+    real start, elapsed;
+    start = $realtime;
+    while (link_status[c == 0 ? 2 : 6] && $realtime - start < 3.0 * 16.0 * SamplePeriod) @(posedge clk);
+    if (link_status[c == 0 ? 2 : 6]) miss($sformatf("card %0d %s: still valid three hops on", c, what));
+    wait_status(c == 0 ? 2 : 6, 100000.0, elapsed);
+    wait (in_valid && in_index == 0);
+    @(posedge clk);
+    expect_valid[c] = 1;
+    allow_zero[c] = 1'b0;
+    shift_window[c] = 1'b0;
+    $display("%t card %0d %s: valid again %0.2f us later", $realtime, c, what, ($realtime - start) / 1000.0);
+    if (drops[1-c] != mark_drops[1-c]) miss($sformatf("card %0d %s: card %0d lost lock", c, what, 1 - c));
+    if (slips[c] != mark_slips[c]) miss($sformatf("card %0d %s: slip", c, what));
+    mark();
+    wait_ns(2.0 * 16.0 * SamplePeriod);
+    if (checked_card[c] - mark_checked[c] < 30)
+      miss($sformatf("card %0d %s: %0d samples exact after the relock", c, what, checked_card[c] - mark_checked[c]));
+    for (int other = 0; other < 2; other++)
+      if (drops[other] != mark_drops[other])
+        miss($sformatf("card %0d %s: card %0d lost lock after the relock", c, what, other));
+    if (slips[c] != mark_slips[c]) miss($sformatf("card %0d %s: slip after the relock", c, what));
+  endtask
+
+  task automatic isolated_words(input int c);
+    longint h;
+
+    // flipped frame bits and markers out of place, each alone
+    mark();
+    h = next_marker(c, word_now(c) + 8);
+    fault(c, h + 3, FlippedWord);
+    fault(c, h + 9, FrameHop);
+    fault(c, h + 21, FrameHop);
+    fault(c, h + 28, FlippedWord);
+    wait_until(word_end(c, h + 48));
+    judge_kept(c, "lone flipped bits and markers out of place");
+
+    // one missing marker
+    mark();
+    h = next_marker(c, word_now(c) + 8);
+    fault(c, h, FrameWord);
+    wait_until(word_end(c, h + 48));
+    judge_kept(c, "one missing marker");
+
+    // missing markers on alternate hops, correct in between
+    mark();
+    h = next_marker(c, word_now(c) + 8);
+    for (int k = 0; k < 4; k++) fault(c, h + 32 * k, FrameWord);
+    wait_until(word_end(c, h + 128));
+    judge_kept(c, "markers missing on alternate hops");
+
+    // a missing marker with other bad words around the next one
+    mark();
+    h = next_marker(c, word_now(c) + 8);
+    fault(c, h, FrameWord);
+    fault(c, h + 1, FlippedWord);
+    fault(c, h + 15, FrameHop);
+    fault(c, h + 17, FlippedWord);
+    wait_until(word_end(c, h + 48));
+    judge_kept(c, "a missing marker and bad words beside the next one");
+  endtask
+
+  // runs of flipped frame bits, away from the markers
+  task automatic bad_runs(input int c);
+    longint h;
+    for (int length = 2; length <= 4; length++) begin
+      mark();
+      h = next_marker(c, word_now(c) + 8);
+      for (int k = 0; k < length; k++) fault(c, h + 5 + k, FlippedWord);
+      if (length < 4) begin
+        wait_until(word_end(c, h + 32));
+        judge_kept(c, $sformatf("%0d flipped frame bits in a row", length));
+      end else begin
+        expect_valid[c] = EITHER;
+        allow_zero[c] = 1'b1;
+        wait_drop(c, h + 8, "four flipped frame bits in a row");
+        if (frame_errors[c] - mark_errors[c] != 4)
+          miss($sformatf("card %0d: %0d frame errors for four in a row", c, frame_errors[c] - mark_errors[c]));
+        relock(c, "four flipped frame bits in a row");
+      end
+    end
+  endtask
+
+  // Card c's stream moves to sample displacement target from the word at
+  // hop position phase on. Every expected marker from there on is missing,
+  // so the lock must drop at the second of them.
+  task automatic displace(input int c, input int target, input int phase);
+    longint from, missing;
+    string what;
+    if (target > shift_after[c]) what = $sformatf("moved %0d samples later", target - shift_after[c]);
+    else what = $sformatf("moved %0d samples earlier", shift_after[c] - target);
+    mark();
+    from = next_marker(c, word_now(c) + 8) + phase;
+    missing = next_marker(c, from);
+    shift_before[c] = shift_after[c];
+    shift_from[c] = from;
+    shift_after[c] = target;
+    expect_valid[c] = EITHER;
+    allow_zero[c] = 1'b1;
+    shift_window[c] = 1'b1;
+    wait_drop(c, missing + 16, what);
+    relock(c, what);
+    shift_before[c] = shift_after[c];
+  endtask
+
   // scenarios
   bit short_run;
   int skews[4] = '{6, -6, 7, -7};
+  // Card A sits at the read point and B four samples behind it, so both
+  // stay inside the six-sample window after every move.
+  int moves_a[10] = '{1, 0, 3, 0, 6, 0, -1, 0, -3, 0};
+  int moves_b[4] = '{1, 0, -3, 0};
   real elapsed;
   int count;
 
@@ -571,8 +834,14 @@ module link_tb;
       end
     end
 
-    $display("slips %0d %0d, clock losses %0d %0d, frame errors %0d %0d", slips[0], slips[1], losses[0],
-             losses[1], frame_errors[0], frame_errors[1]);
+    // receive lock rule
+    for (int c = 0; c < 2; c++) isolated_words(c);
+    for (int c = 0; c < 2; c++) bad_runs(c);
+    foreach (moves_a[i]) displace(0, moves_a[i], (5 * i) % 16);
+    foreach (moves_b[i]) displace(1, moves_b[i], (7 * i + 2) % 16);
+
+    $display("slips %0d %0d, clock losses %0d %0d, frame errors %0d %0d, lock drops %0d %0d", slips[0], slips[1],
+             losses[0], losses[1], frame_errors[0], frame_errors[1], drops[0], drops[1]);
     $display("samples checked %0d, transmit words checked %0d", checked, tx_words_checked);
     if (checked < (short_run ? 200 : 4000)) fail("too few samples checked");
     if (tx_words_checked < (short_run ? 200 : 2000)) fail("too few transmit words checked");
