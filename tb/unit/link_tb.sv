@@ -371,7 +371,12 @@ module link_tb;
       end
       n = longint'($floor((t - latency_current - CardStart) / SamplePeriod + 0.5));
       latency = t - nominal_time(0, n);
+
+      // The reference clock's half period is rounded to the femtosecond, so
+      // the core drifts against the cards by about 20 ppb (0.01 ns in 0.5 ms).
+      // The expected latency therefore follows it from sample to sample.
       if (magnitude(latency - latency_current) > 0.01) fail($sformatf("latency %0.3f ns", latency));
+      else latency_current = latency;
       if (n % 16 != in_index) fail($sformatf("index %0d for sample %0d", in_index, n));
       if (n - hop_base != 16 * longint'(in_hop) + in_index) fail($sformatf("hop %0d for sample %0d", in_hop, n));
 
