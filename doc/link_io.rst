@@ -521,9 +521,17 @@ few samples slips within a sample of its clock stopping, before the timeout
 can expire, so a slip seen while the toggle has been quiet for seven core
 clocks is also counted as a clock loss and not as a slip.
 
+A clock that pauses for seven core clocks or more and comes back before
+the loss time is no loss, but the card's sampling ran on, so its stream
+resumes whole samples ahead of the receiver's index. The supervisor
+restarts the link at the first toggle edge after such a pause. The resumed
+samples are read at least two and a half samples after they are written,
+well after the restart has taken the card's antennas down, so none of
+them leaves.
+
 The supervisor then waits for eight toggle edges and runs the relock
-sequence. It is the same after a slip, a lost lock, a lock attempt that
-timed out and a link reset from COMMAND (which restarts it at any point).
+sequence. It is the same after a slip, a lost lock, a clock pause, a lock
+attempt that timed out and a link reset from COMMAND (which restarts it at any point).
 
 .. list-table::
    :header-rows: 1

@@ -298,7 +298,7 @@ module frontend
 
   // link supervisors
   logic [1:0][3:0] distance;
-  logic [1:0] in_window, slip, stopping, clock_lost, hop_valid, live, clock_seen, seen_unlocked;
+  logic [1:0] in_window, slip, stopping, clock_lost, hop_valid, live, clock_seen, seen_unlocked, paused;
   logic [1:0][5:0] silence;
   logic [1:0][4:0] settle;
   logic [1:0][3:0] edges;
@@ -354,6 +354,7 @@ module frontend
         toggle_previous[c] <= 1'b0;
         clock_seen[c] <= 1'b0;
         seen_unlocked[c] <= 1'b0;
+        paused[c] <= 1'b0;
         hop_valid[c] <= 1'b0;
         live[c] <= 1'b0;
         settle[c] <= '0;
@@ -375,6 +376,7 @@ module frontend
           silence[c] <= silence[c] + 6'd1;
         end
         if (clock_lost[c]) edges[c] <= '0;
+        paused[c] <= (state[c] == LOCKED || state[c] == READY) && (paused[c] || stopping[c]);
 
         // slot reads
         if (strobe_copy[0]) begin
@@ -420,8 +422,12 @@ module frontend
           // slips mean nothing here. Only a clock loss leaves.
           PATTERN: ;
 
+          // A clock that pauses for less than the loss time comes back with
+          // the card's sampling run on, so the stream resumes whole samples
+          // ahead of the receiver's index. We restart the link as soon as the
+          // clock is back, before any of those samples is read.
           default:
-          if (!rx_locked[c] || slip[c]) begin
+          if (!rx_locked[c] || slip[c] || (paused[c] && clock_toggle[c] != toggle_previous[c])) begin
             state[c] <= RESTART;
             timer[c] <= '0;
             live[c] <= 1'b0;
