@@ -1227,32 +1227,35 @@ Links and antennas
    * - A card's stream moves by whole samples while its clock runs on in
        phase, within the tolerated skew (card B's framing restarted three
        samples later at one of its hop markers)
-     - The lock drops where the marker is missing for the second hop
-       running (see Link timing). The card is invalid until it has relocked
-       on its markers within 1 ms, and then its samples leave on their own
-       hop index at the same latency. No slip or clock loss is counted.
+     - The lock drops at the second marker error, the misplaced marker
+       three samples after the missing one (see Link timing). The card is
+       invalid until it has relocked on its markers within 1 ms, and then
+       its samples leave on their own hop index at the same latency. No
+       slip or clock loss is counted.
      - top_link_marker_shift: card B is invalid within two hops, valid
        again within 1 ms and from then on, and all sixteen antennas are bit
-       exact at the same latency, with nothing flagged. CNT_FRAME_ERR_B
-       reads 3 (the missing marker, the marker where none is due and the
-       second missing marker) and still 3 30 hops later, and the slip and
-       clock-loss counters read 0. The hop in which the stream moved still
-       reaches the datapath out of step with the card valid, and the test
-       takes that one hop as the front end presented it. A move inside a
-       hop is not tested
+       exact at the same latency, with nothing flagged. No sample of the
+       moved stream reaches the datapath. In the hop in which the card goes
+       invalid its samples are the stimulus until they turn zero for the
+       rest of the hop. CNT_FRAME_ERR_B reads 2 (the two marker errors) and
+       still 2 30 hops later, and the slip and clock-loss counters read 0.
+       A move inside a hop is tested only in the link unit testbench
    * - A card's clock and lines stop for less than 48 core clocks while its
        sampling runs on, so its stream resumes whole samples ahead of the
        receiver's hop index
-     - No clock loss is counted. The lock drops and the card relocks as
-       for a moved stream.
-     - top_link_short_stop: card A stops for exactly 12, 24 and 36 core
-       clocks (one to three samples from the word boundary of a hop
-       marker). After each stop the card is invalid within two hops, valid
-       again within 1 ms and from then on, and bit exact at the same
-       latency. CNT_FRAME_ERR_A counts at least 3 and no more 20 hops
-       later, and CNT_CLKLOSS_A and CNT_SLIP_A read 0. As above, the hop of
-       the stop is taken as presented, and a stop inside a hop is not
-       tested
+     - No clock loss is counted. The supervisor restarts the link when the
+       clock is back, and the card relocks as for a moved stream.
+     - top_link_short_stop: card A stops for 12, 24 and 36 core clocks from
+       the word boundary of a hop marker, for 24 core clocks from the fifth
+       sample after a marker and for 36 core clocks from the fourteenth,
+       across the next marker. After each stop the card is invalid within
+       two hops, valid again within 1 ms and from then on, and bit exact at
+       the same latency, and no sample of the resumed stream reaches the
+       datapath, as above. CNT_FRAME_ERR_A does not change between two
+       reads 20 hops apart after the relock, and CNT_CLKLOSS_A and
+       CNT_SLIP_A read 0. The number of frame errors at each stop is not
+       checked. A pause shorter than a sample is not tested, because the
+       testbench stops a card for whole samples only
    * - Core reset while card A is absent
      - The core aligns to card B shifted by AB_OFFSET. Card A returns at
        the same sample mapping and latency.

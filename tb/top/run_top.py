@@ -279,7 +279,7 @@ class Logs:
             elif kind == "shift":
                 self.shifts.append((int(f[1]), int(f[2]), int(f[3]), int(f[4]), float(f[5])))
             elif kind == "stop":
-                self.stops.append((int(f[1]), int(f[2]), int(f[3]), float(f[4])))
+                self.stops.append((int(f[1]), int(f[2]), int(f[3]), float(f[4]), int(f[5])))
             elif kind == "resume":
                 self.resumes.append((int(f[1]), int(f[2]), float(f[3])))
             elif kind in ("pair_skew", "pair_jitter"):
@@ -1047,9 +1047,10 @@ def check_card_loss(check, ctx):
 
 
 def link_events(check, logs):
-    """Stream moves and short stops as (time, card, kind, samples), each stop checked to span whole samples."""
+    """Stream moves and short stops as (time, card, kind, samples), each stop checked to span whole samples and to
+    start where the command asked, that many samples after a hop marker."""
     events = [(t, card, "shift", samples) for card, samples, _, _, t in logs.shifts]
-    for card, samples, k, t in logs.stops:
+    for card, samples, k, t, after in logs.stops:
         resumed = [(rk, rt) for rc, rk, rt in logs.resumes if rc == card and rk > k]
         if not check.require(resumed, f"card {'AB'[card]} stopped at {t:.1f} ns and never resumed"):
             continue
@@ -1058,14 +1059,21 @@ def link_events(check, logs):
         check.require(k % 48 == 0 and rk - k == 48 * samples and abs(clocks - 12 * samples) < 0.01,
                       f"card {'AB'[card]} stopped from bit {k} to bit {rk} ({clocks:.3f} core clocks), "
                       f"not {samples} whole samples from a word boundary")
-        check.note(f"card {'AB'[card]} stopped for {rk - k} bits ({clocks:.3f} core clocks) at {t:.1f} ns")
+        base = card_time_base(logs, card)
+        position = math.nan if base is None else (t - base) / SAMPLE_PERIOD
+        check.require(abs(position - round(position)) < 0.01 and round(position) % HOP == after,
+                      f"card {'AB'[card]} stopped at sample {position:.2f}, not {after} samples after a marker")
+        check.note(f"card {'AB'[card]} stopped for {rk - k} bits ({clocks:.3f} core clocks) at {t:.1f} ns, "
+                   f"{after} samples after a marker")
         events.append((t, card, "stop", samples))
     return sorted(events)
 
 
 def check_link_events(check, ctx):
     """After each move or short stop of its stream a card goes invalid within two hops, is valid again within
-    1 ms and stays valid, with at most one hop of its samples taken as presented before it went invalid."""
+    1 ms and stays valid, and no sample of it is taken as presented. In every hop in which the card is valid its
+    samples are the stimulus, except that the hop in which it goes invalid may end in zeros, so every output is the
+    model's at the fixed latency."""
     logs, case = ctx.logs, ctx.case
     events = link_events(check, logs)
     if not check.require(len(events) == case["link_events"],
@@ -1074,6 +1082,8 @@ def check_link_events(check, ctx):
     if not check.require(len(ctx.segments) == 1, f"{len(ctx.segments)} alignments, the core must not realign"):
         return
     segment = ctx.segments[0]
+    presented = {(h, i): unpack_samples(value, ANTENNAS) for h, i, _, value, t in logs.data
+                 if segment.start <= t < segment.end}
     for n, (t, card, kind, samples) in enumerate(events):
         name = f"{kind} of {samples} on card {'AB'[card]} at {t / 1000:.1f} us"
         bank = 0xFF << (8 * card)
@@ -1093,13 +1103,25 @@ def check_link_events(check, ctx):
         dropped = [after[k][0] for k in range(back[0], len(after)) if after[k][1] != bank]
         check.require(not dropped, f"{name}: card invalid again at hops {dropped[:4]} after its relock")
         first, last = after[0][0], after[back[0]][0]
-        taken = [(h, count) for h, c, count in segment.fault_hops if c == card and first <= h < last]
-        check.require(len(taken) <= 1, f"{name}: samples of hops {[h for h, _ in taken]} taken as presented")
+        # The hop of the event may end in zeros, read after the front end saw the fault. Any other sample that
+        # differs from the stimulus is one the model would have to take as presented.
+        bank_rows = slice(card * 8, card * 8 + 8)
+        taken = sorted(h for h, c, _ in segment.fault_hops if c == card and first - 1 <= h < last)
+        wrong = []
+        for h in taken:
+            good = [(h, i) in presented and np.array_equal(presented[(h, i)][bank_rows],
+                                                           ctx.pins[bank_rows, segment.n0 + HOP * h + i])
+                    for i in range(HOP)]
+            zero = [(h, i) in presented and not presented[(h, i)][bank_rows].any() for i in range(HOP)]
+            start = zero.index(True) if any(zero) else HOP
+            if start == HOP or not all(good[:start]) or not all(zero[start:]):
+                wrong.append(h)
+        check.require(not wrong, f"{name}: samples of hops {wrong} taken as presented, neither the stimulus nor "
+                                 f"zero to the end of the hop")
         check.note(f"{name}: invalid in hops {after[invalid[0]][0]} to {after[back[0] - 1][0]}, valid again "
                    f"{relock / 1000:.2f} us after it, "
-                   + (f"{taken[0][1]} samples of hop {taken[0][0]} taken as presented" if taken else
-                      "no sample taken as presented"))
-
+                   + (f"samples of hops {wrong} taken as presented" if wrong else "no sample taken as presented")
+                   + (f", hops {taken} end in zeros" if taken and not wrong else ""))
 
 def check_card_skew(check, ctx):
     logs = ctx.logs

@@ -139,11 +139,14 @@ module tb_top;
   // A move takes effect at the word boundary of the card's next hop marker,
   // after which the card sends sample n - delay in its sample period n, so
   // its clock keeps its phase and the markers move by whole samples. A stop
-  // also starts at a marker's word boundary and holds the clock and every
-  // pair low for whole samples while the card's time runs on.
+  // starts at the word boundary of a marker or of a later sample in its hop,
+  // and holds the clock and every pair low for whole samples while the
+  // card's time runs on.
   int stream_delay[2] = '{0, 0};
   int stream_pending[2] = '{0, 0};
   int stop_request[2] = '{0, 0};
+  int stop_after_marker[2] = '{0, 0};
+  longint stop_start[2] = '{-1, -1};
   longint stop_end[2] = '{-1, -1};
 
   // In pattern mode all five pairs carry PRBS-7 (x^7 + x^6 + 1, started from
@@ -221,10 +224,13 @@ module tb_top;
           chosen++;
         end
         #(t - $realtime);
-        if (k % 48 == 0 && stop_request[c] > 0 && card_running[c] && ring_mark[c][k%RingBits]) begin
+        if (k % 48 == 0 && stop_request[c] > 0 && stop_start[c] < 0 && card_running[c] && ring_mark[c][k%RingBits])
+          stop_start[c] = k + 48 * stop_after_marker[c];
+        if (k == stop_start[c]) begin
+          stop_start[c] = -1;
           card_running[c] = 1'b0;
           stop_end[c] = k + 48 * stop_request[c];
-          $fwrite(events_fd, "stop %0d %0d %0d %0.4f\n", c, stop_request[c], k, $realtime);
+          $fwrite(events_fd, "stop %0d %0d %0d %0.4f %0d\n", c, stop_request[c], k, $realtime, stop_after_marker[c]);
           stop_request[c] = 0;
         end else if (k == stop_end[c]) begin
           card_running[c] = 1'b1;
@@ -989,11 +995,18 @@ module tb_top;
               $fatal(1, "line %0d: pair %0d of card %0d outside the skew or jitter the testbench drives", line_number, p, c);
         $fwrite(events_fd, "%s %0d %0d %0.4f %0.4f\n", command, text == "A" ? 0 : 1, count, delay, $realtime);
       end else if (command == "shift" || command == "stop") begin
-        got = $sscanf(line, "%s %s %d", command, text, count);
-        if (got != 3 || (text != "A" && text != "B") || (command == "stop" && count < 1))
-          $fatal(1, "line %0d: %s A|B SAMPLES", line_number, command);
-        if (command == "shift") stream_pending[text == "A" ? 0 : 1] = count;
-        else stop_request[text == "A" ? 0 : 1] = count;
+        offset = 0;
+        if (tokens(line) == 4 && command == "stop") got = $sscanf(line, "%s %s %d %d", command, text, count, offset);
+        else got = $sscanf(line, "%s %s %d", command, text, count);
+        if (got != tokens(line) || (text != "A" && text != "B")
+            || (command == "stop" && (count < 1 || offset < 0 || offset > 15)))
+          $fatal(1, "line %0d: shift A|B SAMPLES or stop A|B SAMPLES [SAMPLES_AFTER_MARKER]", line_number);
+        if (command == "shift") begin
+          stream_pending[text == "A" ? 0 : 1] = count;
+        end else begin
+          stop_request[text == "A" ? 0 : 1] = count;
+          stop_after_marker[text == "A" ? 0 : 1] = offset;
+        end
       end else if (command == "pattern") begin
         got = $sscanf(line, "%s %s %d", command, text, count);
         if (got != 3 || (text != "A" && text != "B")) $fatal(1, "line %0d: pattern A|B 0|1", line_number);

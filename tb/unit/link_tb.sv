@@ -531,6 +531,7 @@ module link_tb;
   localparam real DropAllowance = 2.0 * SamplePeriod;
 
   int faults_sent;
+  int case_errors;
   int mark_errors[2], mark_drops[2], mark_slips[2], mark_checked[2];
   real mark_time;
 
@@ -552,7 +553,7 @@ module link_tb;
     return n;
   endfunction
 
-  task automatic mark();
+  function automatic void mark();
     faults_sent = 0;
     mark_time = $realtime;
     for (int c = 0; c < 2; c++) begin
@@ -561,7 +562,7 @@ module link_tb;
       mark_slips[c] = slips[c];
       mark_checked[c] = checked_card[c];
     end
-  endtask
+  endfunction
 
   task automatic fault(input int c, input longint n, input logic [47:0] frame);
     frame_fault[2*n+c] = frame;
@@ -618,6 +619,7 @@ module link_tb;
   task automatic relock(input int c, input string what);
     real start, elapsed;
     start = $realtime;
+    case_errors = frame_errors[c] - mark_errors[c];
     while (link_status[c == 0 ? 2 : 6] && $realtime - start < 3.0 * 16.0 * SamplePeriod) @(posedge clk);
     if (link_status[c == 0 ? 2 : 6]) miss($sformatf("card %0d %s: still valid three hops on", c, what));
     wait_status(c == 0 ? 2 : 6, 100000.0, elapsed);
@@ -629,6 +631,9 @@ module link_tb;
     $display("%t card %0d %s: valid again %0.2f us later", $realtime, c, what, ($realtime - start) / 1000.0);
     if (drops[1-c] != mark_drops[1-c]) miss($sformatf("card %0d %s: card %0d lost lock", c, what, 1 - c));
     if (slips[c] != mark_slips[c]) miss($sformatf("card %0d %s: slip", c, what));
+    if (frame_errors[c] - mark_errors[c] != case_errors)
+      miss($sformatf("card %0d %s: %0d frame errors counted while it relocked", c, what,
+                     frame_errors[c] - mark_errors[c] - case_errors));
     mark();
     wait_ns(2.0 * 16.0 * SamplePeriod);
     if (checked_card[c] - mark_checked[c] < 30)
@@ -637,86 +642,136 @@ module link_tb;
       if (drops[other] != mark_drops[other])
         miss($sformatf("card %0d %s: card %0d lost lock after the relock", c, what, other));
     if (slips[c] != mark_slips[c]) miss($sformatf("card %0d %s: slip after the relock", c, what));
+    if (frame_errors[c] != mark_errors[c])
+      miss($sformatf("card %0d %s: %0d frame errors after the relock", c, what, frame_errors[c] - mark_errors[c]));
+  endtask
+
+  // Card c's lock must drop at the end of word last, with errors frame errors
+  // counted by the drop, and the card must then relock.
+  task automatic judge_dropped(input int c, input longint last, input int errors, input string what);
+    expect_valid[c] = EITHER;
+    allow_zero[c] = 1'b1;
+    wait_drop(c, last, what);
+    relock(c, what);
+    if (case_errors != errors)
+      miss($sformatf("card %0d %s: %0d frame errors counted by the drop, %0d expected", c, what, case_errors, errors));
+  endtask
+
+  // a case starts with fresh counts a few words ahead, at a hop marker
+  function automatic longint begin_case(input int c);
+    mark();
+    return next_marker(c, word_now(c) + 8);
+  endfunction
+
+  task automatic judge_kept_at(input int c, input longint last, input string what);
+    wait_until(word_end(c, last));
+    judge_kept(c, what);
   endtask
 
   task automatic isolated_words(input int c);
     longint h;
 
     // flipped frame bits and markers out of place, each alone
-    mark();
-    h = next_marker(c, word_now(c) + 8);
+    h = begin_case(c);
     fault(c, h + 3, FlippedWord);
     fault(c, h + 9, FrameHop);
     fault(c, h + 21, FrameHop);
     fault(c, h + 28, FlippedWord);
-    wait_until(word_end(c, h + 48));
-    judge_kept(c, "lone flipped bits and markers out of place");
+    judge_kept_at(c, h + 48, "lone flipped bits and markers out of place");
 
     // one missing marker
-    mark();
-    h = next_marker(c, word_now(c) + 8);
+    h = begin_case(c);
     fault(c, h, FrameWord);
-    wait_until(word_end(c, h + 48));
-    judge_kept(c, "one missing marker");
+    judge_kept_at(c, h + 48, "one missing marker");
 
     // missing markers on alternate hops, correct in between
-    mark();
-    h = next_marker(c, word_now(c) + 8);
+    h = begin_case(c);
     for (int k = 0; k < 4; k++) fault(c, h + 32 * k, FrameWord);
-    wait_until(word_end(c, h + 128));
-    judge_kept(c, "markers missing on alternate hops");
+    judge_kept_at(c, h + 128, "markers missing on alternate hops");
 
-    // a missing marker with other bad words around the next one
-    mark();
-    h = next_marker(c, word_now(c) + 8);
+    // a missing marker with flipped bits around the next one
+    h = begin_case(c);
+    fault(c, h, FrameWord);
+    fault(c, h + 1, FlippedWord);
+    fault(c, h + 15, FlippedWord);
+    fault(c, h + 17, FlippedWord);
+    judge_kept_at(c, h + 48, "a missing marker and flipped bits beside the next one");
+
+    // marker errors of both kinds, a good marker between them
+    h = begin_case(c);
+    fault(c, h + 9, FrameHop);
+    fault(c, h + 32, FrameWord);
+    judge_kept_at(c, h + 64, "a marker out of place, a good one, then a missing one");
+
+    h = begin_case(c);
+    fault(c, h, FrameWord);
+    fault(c, h + 21, FrameHop);
+    judge_kept_at(c, h + 48, "a missing marker, a good one, then one out of place");
+  endtask
+
+  // Two marker errors with no good marker between them. The lock must drop
+  // at the second, and every bad word up to it counts once.
+  task automatic paired_marker_errors(input int c);
+    longint h;
+
+    h = begin_case(c);
+    fault(c, h + 5, FrameHop);
+    fault(c, h + 11, FrameHop);
+    judge_dropped(c, h + 11, 2, "two markers out of place in one hop");
+
+    h = begin_case(c);
     fault(c, h, FrameWord);
     fault(c, h + 1, FlippedWord);
     fault(c, h + 15, FrameHop);
-    fault(c, h + 17, FlippedWord);
-    wait_until(word_end(c, h + 48));
-    judge_kept(c, "a missing marker and bad words beside the next one");
+    judge_dropped(c, h + 15, 3, "a missing marker, then one out of place before the next");
+
+    h = begin_case(c);
+    fault(c, h + 9, FrameHop);
+    fault(c, h + 16, FrameWord);
+    judge_dropped(c, h + 16, 2, "a marker out of place, then the next one missing");
   endtask
 
   // runs of flipped frame bits, away from the markers
   task automatic bad_runs(input int c);
     longint h;
     for (int length = 2; length <= 4; length++) begin
-      mark();
-      h = next_marker(c, word_now(c) + 8);
+      h = begin_case(c);
       for (int k = 0; k < length; k++) fault(c, h + 5 + k, FlippedWord);
       if (length < 4) begin
         wait_until(word_end(c, h + 32));
         judge_kept(c, $sformatf("%0d flipped frame bits in a row", length));
       end else begin
-        expect_valid[c] = EITHER;
-        allow_zero[c] = 1'b1;
-        wait_drop(c, h + 8, "four flipped frame bits in a row");
-        if (frame_errors[c] - mark_errors[c] != 4)
-          miss($sformatf("card %0d: %0d frame errors for four in a row", c, frame_errors[c] - mark_errors[c]));
-        relock(c, "four flipped frame bits in a row");
+        judge_dropped(c, h + 8, 4, "four flipped frame bits in a row");
       end
     end
   endtask
 
+  // first word at or after n that holds a marker error for a receiver still
+  // indexed on the stream before the move
+  function automatic longint next_marker_error(int c, longint n);
+    while ((((n - shift_before[c]) % 16 == 0) == (sample_of(c, n) % 16 == 0))) n++;
+    return n;
+  endfunction
+
   // Card c's stream moves to sample displacement target from the word at
-  // hop position phase on. Every expected marker from there on is missing,
-  // so the lock must drop at the second of them.
+  // hop position phase on. From there every expected marker is missing and
+  // every marker the card sends is out of place, so the lock must drop at
+  // the second of these marker errors, and both count as frame errors.
   task automatic displace(input int c, input int target, input int phase);
-    longint from, missing;
+    longint from, first, second;
     string what;
     if (target > shift_after[c]) what = $sformatf("moved %0d samples later", target - shift_after[c]);
     else what = $sformatf("moved %0d samples earlier", shift_after[c] - target);
-    mark();
-    from = next_marker(c, word_now(c) + 8) + phase;
-    missing = next_marker(c, from);
+    from = begin_case(c) + phase;
     shift_before[c] = shift_after[c];
     shift_from[c] = from;
     shift_after[c] = target;
-    expect_valid[c] = EITHER;
-    allow_zero[c] = 1'b1;
+    first = next_marker_error(c, from);
+    second = next_marker_error(c, first + 1);
+    $display("%t card %0d %s at word %0d: marker errors at words %0d and %0d", $realtime, c, what, from, first,
+             second);
     shift_window[c] = 1'b1;
-    wait_drop(c, missing + 16, what);
-    relock(c, what);
+    judge_dropped(c, second, 2, what);
     shift_before[c] = shift_after[c];
   endtask
 
@@ -842,6 +897,7 @@ module link_tb;
     // receive lock rule
     for (int c = 0; c < 2; c++) isolated_words(c);
     for (int c = 0; c < 2; c++) bad_runs(c);
+    for (int c = 0; c < 2; c++) paired_marker_errors(c);
     foreach (moves_a[i]) displace(0, moves_a[i], (5 * i) % 16);
     foreach (moves_b[i]) displace(1, moves_b[i], (7 * i + 2) % 16);
 

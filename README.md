@@ -92,13 +92,14 @@ Four tests in CI cover the receive lock rule and a core reset written with
 other COMMAND bits. `link_marker_shift` moves card B's stream three samples
 later at one of its hop markers while its clock runs on in phase, and
 `link_short_stop` stops card A's clock and lines for 12, 24 and 36 core
-clocks from a hop marker while its sampling runs on. In both the card must
-go invalid within two hops, be valid again within 1 ms and stay valid, bit
-exact at the same latency, and its CNT_FRAME_ERR must not count after the
-relock. The lock drops only at the second missing marker, so the hop in
-which the stream moved reaches the datapath out of step with the card still
-valid, and the model takes that one hop as the front end presented it. An
-event inside a hop is not tested. `reset_core_link_bits` writes COMMAND
+clocks from a hop marker, and for 24 and 36 core clocks from inside a hop,
+while its sampling runs on. In both the card must go invalid within two
+hops, be valid again within 1 ms and stay valid, bit exact at the same
+latency, and its CNT_FRAME_ERR must not count after the relock. No sample
+of the moved or resumed stream may reach the datapath, so the model takes
+nothing as the front end presented it except the zeros that end the hop in
+which the card goes invalid. The moved stream counts exactly its two marker
+errors. `reset_core_link_bits` writes COMMAND
 0x01, 0x05, 0x09, 0x0D and 0x3F in turn and reads CNT_SLIP_A to
 CNT_FRAME_ERR_B as 0 after each, and `meet_reset_core_contents` now reads
 every counter after its 0x3F write too.
