@@ -141,10 +141,12 @@ expected one (the hop marker where the hop index expects it, the ordinary
 word elsewhere) counts once in CNT_FRAME_ERR. A card's clock that stops or returns can
 add frame errors as well, in a number that is not specified. A clock that
 shows no edge
-for 48 core clocks (0.52 us) is taken as lost. A shorter pause of seven
-core clocks or more is no loss, but the card's sampling runs on through
-it, so the link restarts as soon as the clock is back, as after a lost
-lock, and no sample of the resumed stream is read. That card's antennas are
+for 48 core clocks (0.52 us) is taken as lost. A shorter pause is no loss,
+but the card's sampling runs on through it. Once the pause has left the
+clock toggle quiet for seven core clocks, which a pause of four core
+clocks or more can do, the link restarts as soon as the clock is back, as
+after a lost lock, and no sample of the resumed stream is read. A shorter
+pause cuts bits out of the words, and the lock drops on the bad words. That card's antennas are
 zero from the first sample read after the loss is detected and invalid
 from the next hop, CNT_CLKLOSS counts once, and the other card keeps
 flowing. When the clock returns the link relocks in about 9 to 11 us (the

@@ -521,10 +521,12 @@ few samples slips within a sample of its clock stopping, before the timeout
 can expire, so a slip seen while the toggle has been quiet for seven core
 clocks is also counted as a clock loss and not as a slip.
 
-A clock that pauses for seven core clocks or more and comes back before
-the loss time is no loss, but the card's sampling ran on, so its stream
-resumes whole samples ahead of the receiver's index. The supervisor
-restarts the link at the first toggle edge after such a pause. The resumed
+A clock that pauses and comes back before the loss time is no loss, but
+the card's sampling ran on, so its stream resumes ahead of the receiver's
+index. A pause that leaves the toggle quiet for seven core clocks (the
+toggle normally changes every four, so a pause of four core clocks or more
+can do that, depending on its phase) makes the supervisor restart the link
+at the first toggle edge after it. The resumed
 samples are read at least two and a half samples after they are written,
 well after the restart has taken the card's antennas down, so none of
 them leaves.
