@@ -491,8 +491,8 @@ Each entry gives the figure, the cause and what was tried.
     branches and a data pair without a lag are not reached at the top
     level (the unit testbench reaches the first, nothing the second), and
     a dead pair is tested in the unit testbench only.
-30. **Switching a card to its pattern counts four frame errors.** The bad
-    frame words before the receiver drops its lock are counted in
+30. **Switching a card to its pattern counts up to four frame errors.**
+    The bad frame words before the receiver drops its lock are counted in
     CNT_FRAME_ERR, as in any loss of framing. No test reads the counter
     around the switch.
 31. **Latency between alignments.** The pin-to-pin latency with the wander
@@ -526,6 +526,31 @@ Each entry gives the figure, the cause and what was tried.
     synthesis 6. Why the same steps took less at 4f1529c was not found;
     running the faults side by side is the obvious saving. The run stays
     well inside the 180-minute limit.
+34. **A stream moved inside a hop can leave some samples out of step.** A
+    receiver finds a stream that moved by whole samples with its clock
+    running (the card's framing restarted) only at the second marker error,
+    so the samples written between the move and that error sit in the
+    wrong slots, and those the core reads before it sees the lock drop
+    reach the datapath with the card valid. The frame words between two
+    markers are all alike, so no rule can see such a move sooner. A move
+    at a marker, three samples later (`link_marker_shift`), leaves none. A
+    move in mid-hop is tested only in the link unit testbench (14 phases),
+    which accepts the moved sample or zero between the move and the drop,
+    so how many such samples reach the pins is not measured. A clock pause
+    is not affected, because the supervisor restarts the link as soon as
+    the clock is back.
+35. **What the pause restart is not tested on.** The testbench stops a
+    card for whole samples only, so a pause under a sample, and the pauses
+    of four to six core clocks that leave the toggle quiet for seven
+    clocks in some phases and not in others, are not simulated.
+36. **The link unit testbench's other modes.** Its full-length mode (the
+    default without `+short`) runs in no make target, and it does not
+    build under Icarus, because `fanout_reg` is missing from its source
+    list. CI runs it in Verilator with `+short`.
+37. **The VERSION register does not tell the 3.0 layouts apart.** Both
+    23ede0e and 0b8b56d read 0x00030000, although 0b8b56d changes the
+    receive lock rule, the pause restart and the COMMAND bits with a core
+    reset.
 
 ## Tools
 
