@@ -614,10 +614,31 @@ module band_detector
     end
   end
 
+  // Threshold register. Its load and shift come from flip-flops a clock
+  // ahead, with the value sampled in the start clock, because its enable
+  // from the sequencer was a core critical path across the detector.
+  logic        thresh_load, thresh_shift;
+  logic [31:0] thresh_sampled;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      thresh_load  <= 1'b0;
+      thresh_shift <= 1'b0;
+    end else begin
+      thresh_load  <= phase == IDLE && start;
+      thresh_shift <= phase == PRODUCT && count >= 8'd1 && count <= 8'd16;
+    end
+    thresh_sampled <= {cfg_thresh_off, cfg_thresh_on};
+  end
+
+  always_ff @(posedge clk) begin
+    if (thresh_load)       thresh <= thresh_sampled;
+    else if (thresh_shift) thresh <= thresh >> 1;
+  end
+
   // settings, counts and walk counters
   always_ff @(posedge clk) begin
     if (phase == IDLE && start) begin
-      thresh        <= {cfg_thresh_off, cfg_thresh_on};
       floor_index   <= 5'(cfg_floor_rank - 6'd1);
       force_on      <= cfg_force_on;
       force_off     <= cfg_force_off;
@@ -628,7 +649,6 @@ module band_detector
       new_any       <= 1'b0;
       unslotted_any <= 1'b0;
     end else begin
-      if (phase == PRODUCT && count >= 8'd2 && count <= 8'd17) thresh <= thresh >> 1;
       if (settle && candidate) begin
         ncand <= ncand + 6'd1;
         if (cand_on)          nforced      <= nforced + 6'd1;
