@@ -226,7 +226,8 @@ seed 4, on card B's lock, clock and error flags (release 2.0: 6.43 to 8.80
 ns on the four seeds, all on the forwarded clock's reset). Bits counts the
 crossing's destination pins, or its RAM blocks for a block RAM. The skew
 column is filled for Gray and bundled crossings, and only the Gray buses
-have a skew bound.
+have a skew bound. The bounds and margins are those of the current table,
+whose skew bound on the covariance FIFO's write pointer is the core period.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +321,8 @@ have a skew bound.
      - 10
      - 1.63
      - 0.78
-     - 16.28, skew 16.28
-     - 14.65
+     - 16.28, skew 10.85
+     - 10.07
    * - eigen to core, FIFO read pointer
      - Gray pointer, two-flop synchronizer
      - 10

@@ -110,26 +110,28 @@ inputs is unchanged.
 
 ## Release 3.0
 
-Release 3.0 is 23ede0e. Its fourth release run, `make release` on a clean
-clone with an empty `build/` (`runs/release-3.0-run4.md`,
-`runs/pnr-18-release-3.0-run4.md`), passes every check outside the routed
-runs, routes all four seeds, meets every clock on each and keeps 1.094,
-1.268, 1.431 and 1.197 ns of core setup slack, so the 0.5 ns aimed at on
-every seed is met. As in every release run, the target exits with status
-2 because hold against the clock network's skew cannot be judged (known
-issue 1). 23ede0e is the third run's 8aa0de8 with two timing changes and
-no change at the pins: the eigen crossing decides a clock ahead whether
-the pending set is due, against a window number that the detector gives
-for the next boundary (6f0eb28, with bbd538a and bf6002b), and each card's
-training control takes the core reset from a register copy of its own
-(23ede0e). The three earlier runs, on d61bd14, d4cc844 and 8aa0de8
-(`runs/release-3.0.md`, `runs/release-3.0-run2.md`,
-`runs/release-3.0-run3.md` and their routed-run records), missed the core
-margin (0.166/0.088 and 0.472/0.129 ns on the seeds that routed, 0.318 ns
-on seed 3 of 8aa0de8) or left seeds unrouted. After 23ede0e, 3c4dc16
-adds window-edge cases to the eigen crossing's unit testbench and a window
-number check to the detector's, with no change to the RTL; the other later commits hold run records,
-documents and this README.
+Release 3.0 is b6921ff. It is the fourth run's 23ede0e with a new receive
+lock rule (two marker errors with no good marker between them drop the
+lock, so a stream moved by whole samples cannot stay locked out of step),
+a link restart when a card's clock comes back from a pause shorter than
+the loss time, a core reset that issues none of the other commands of its
+COMMAND write, the covariance FIFO's Gray write pointer bounded by the core
+period, and the detector's threshold register enabled from flip-flops.
+Nothing changes at the pins. Its fifth release run, `make release` on a
+clean clone with an empty `build/` (`runs/release-3.0-run5.md`,
+`runs/pnr-20-release-3.0-run5.md`), passes every check outside the routed
+runs. Of the routed runs only seed 4 had finished when the run was
+stopped, about 2 h 15 min into routing: it meets every clock with 1.496 ns of
+core setup slack. Seeds 1 to 3 were still routing, so the release's
+timing target, every clock and 0.5 ns of core slack on all four seeds, is
+not shown for b6921ff (known issue 2). The layout of 0b8b56d, the same
+design before the threshold change (`runs/pnr-19-lock-rule.md`), met
+every clock on seeds 1, 3 and 4 but kept 0.370 ns on seed 1 through the
+threshold register's enable. The fourth run, on 23ede0e
+(`runs/release-3.0-run4.md`, `runs/pnr-18-release-3.0-run4.md`), met the
+target on all four seeds with 1.094 to 1.431 ns, and the three before it
+(d61bd14, d4cc844, 8aa0de8) missed it or left seeds unrouted. The later
+commits hold run records, documents and this README.
 
 Since release 2.0 both front-end links are trainable and testable on the
 boards. Every data and frame input has a DELAYF loaded with release 2.0's
@@ -158,19 +160,19 @@ The management processor trains a card in five steps:
 | 4 | For an error-rate test, clear PRBS_ERR, wait, and read PRBS_ERR. |
 | 5 | Switch the card back to normal data, then write LINK_TRAIN with the card's pattern-off bit. The link relocks within 1 ms at the same latency. |
 
-Met at release 3.0 (fourth run, 23ede0e): every check of release 2.0 and
-the training tests, bit exact with the model (53 top-level tests in CI and
-all 77 in the coverage build, 18 unit testbenches, the full-length run
+Met at release 3.0 (fifth run, b6921ff): every check of release 2.0 and
+the training tests, bit exact with the model (57 top-level tests in CI and
+all 80 in the coverage build, 18 unit testbenches, the full-length run
 with both cards trained first), 97.4% line coverage of the RTL by the
 top-level testbench, the netlist smoke test, the four-state run, every
-planted fault caught (17, seven of them in the trainer, the pattern state,
-the training control and the receive constraints), the performance
-figures of release 2.0 unchanged, and every clock met on all four seeds
-with at least 1.094 ns of core setup slack, their bitstreams packed and
-every crossing bit within its bound.
+planted fault caught (17), the performance figures of release 2.0
+unchanged, and on seed 4, the only seed routed, every clock met with
+1.496 ns of core setup slack and every crossing bit within its bound.
 
-Open: the 45 dB reconstruction bar is missed on the two neighbours of a
-flagged band (31.3 dB). Hold against the clock network's skew is still not
+Open: the routed runs of seeds 1 to 3 of b6921ff, which did not finish
+within the run, so the timing target is not shown on all four seeds. The
+45 dB reconstruction bar is missed on the two neighbours of a flagged band
+(31.3 dB). Hold against the clock network's skew is still not
 judged, the I/O budgets rest on marked assumptions, the trained sample
 point is off centre at tap steps far from the nominal 25 ps, thirteen RTL
 lines are missed by the top-level tests and not waived, each seed now
@@ -180,31 +182,33 @@ against the 20 aimed at. The known issues give each.
 ## Status
 
 Figures come from the run and commit named beside them. "Release run" is
-the fourth `make release` of 3.0, on 23ede0e (`runs/release-3.0-run4.md`,
-`runs/pnr-18-release-3.0-run4.md`); the first three, on d61bd14, d4cc844
-and 8aa0de8, are in `runs/release-3.0.md`, `runs/release-3.0-run2.md`,
+the fifth `make release` of 3.0, on b6921ff (`runs/release-3.0-run5.md`,
+`runs/pnr-20-release-3.0-run5.md`), of which only seed 4 routed in time;
+the fourth, on 23ede0e, is in `runs/release-3.0-run4.md` and
+`runs/pnr-18-release-3.0-run4.md`, and the first three, on d61bd14,
+d4cc844 and 8aa0de8, in `runs/release-3.0.md`, `runs/release-3.0-run2.md`,
 `runs/release-3.0-run3.md` and their routed-run records. Figures outside
-the routed runs are the same in all four unless given beside them. Where
+the routed runs are the same in all five unless given beside them. Where
 a figure changed since release 2.0 (70437b3, `runs/release-2.0.md`), the
 release 2.0 figure follows it as "2.0:".
 
 | Target | Bar | Figure | Met | Run, commit |
 |---|---|---|---|---|
-| Every clock on the LFE5U-85F | 92.16 MHz core, every clock met on the committed seed and at least one other, all four reported, no allow-fail option | met on all four seeds: core 102.50 (committed seed 1), 104.36, 106.17 and 103.59 MHz, eigen 82.58, 74.50, 67.58 and 74.98 MHz against 61.44, receive and SPI clocks met; "committed seed 1 met, 3 of 3 other seeds met" (8aa0de8: core 102.30, 99.17, 94.95 and 108.25 MHz; 2.0: all four met, core 108.10, 102.46, 105.85, 107.23 MHz) | yes | release run, 23ede0e |
-| Core setup margin | 0.5 ns or more on every seed | 1.094, 1.268, 1.431 and 1.197 ns, no core endpoint under 1 ns on any seed (8aa0de8: 1.075, 0.766, 0.318 and 1.612 ns; d4cc844: 0.472 and 0.129 ns; d61bd14: 0.166 and 0.088 ns; 2.0: 1.599, 1.090, 1.403, 1.524 ns) | yes | release run, 23ede0e |
-| Hold, nextpnr | no violation | none printed on any of the four seeds, with the global clocks taken as skew free | yes | release run, 23ede0e |
-| Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated on `clk_core` 0.228 ns on all four seeds (2.0: 0.363, 0.228, 0.228, 0.228), 0.394 ns on `clk_eigen` on all four (8aa0de8: 0.228 ns on seed 1) and on every other clock | not judged | release run, 23ede0e |
-| Clock crossings | every bit synchronized and bounded in the routed delays | 2,843 bits in 48 crossings (8aa0de8: 2,842 in 48; d61bd14: 3,076 in 47; 2.0: 1,780 in 29), the training commands, results, maps, map address, error counts and committed values among them, every bit at its synchronizer or bundled register and within its bound on all four seeds; tightest margin 8.48 ns (2.0: 6.43 ns) | yes | release run, 23ede0e |
+| Every clock on the LFE5U-85F | 92.16 MHz core, every clock met on the committed seed and at least one other, all four reported, no allow-fail option | b6921ff: seed 4 met (core 106.91 MHz, eigen 83.02 MHz against 61.44, receive and SPI clocks met); seeds 1 to 3, the committed seed among them, not finished when the run was stopped. 0b8b56d: seeds 1, 3 and 4 met, core 95.42, 99.12 and 103.86 MHz. 23ede0e: all four met, core 102.50, 104.36, 106.17 and 103.59 MHz (2.0: 108.10, 102.46, 105.85, 107.23 MHz) | not shown for b6921ff, known issue 2 | release run, b6921ff; `runs/pnr-19-lock-rule.md`, 0b8b56d; fourth release run, 23ede0e |
+| Core setup margin | 0.5 ns or more on every seed | b6921ff: 1.496 ns on seed 4, seeds 1 to 3 not finished. 0b8b56d: 0.370, 0.761 and 1.222 ns on seeds 1, 3 and 4 (seed 1 through the detector's threshold enable, changed in b6921ff). 23ede0e: 1.094, 1.268, 1.431 and 1.197 ns (8aa0de8: 1.075, 0.766, 0.318, 1.612; 2.0: 1.599, 1.090, 1.403, 1.524 ns) | not shown for b6921ff, known issue 2 | release run, b6921ff; `runs/pnr-19-lock-rule.md`, 0b8b56d; fourth release run, 23ede0e |
+| Hold, nextpnr | no violation | none on seed 4 of b6921ff or on seeds 1, 3 and 4 of 0b8b56d, with the global clocks taken as skew free (23ede0e: none on all four) | yes on the seeds routed | release run, b6921ff; 0b8b56d |
+| Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated on `clk_core` 0.228 ns on seed 4 of b6921ff (0b8b56d: 0.228, 0.363 and 0.228 ns on seeds 1, 3 and 4; 23ede0e: 0.228 ns on all four), 0.394 ns on every other clock | not judged | release run, b6921ff |
+| Clock crossings | every bit synchronized and bounded in the routed delays | 2,844 bits in 48 crossings (23ede0e: 2,843; 2.0: 1,780 in 29), against the table whose Gray buses are bounded by the shorter of their two periods, every bit at its synchronizer or bundled register and within its bound on seed 4 of b6921ff (tightest margin 7.73 ns) and on seeds 1, 3 and 4 of 0b8b56d (8.79, 8.36, 8.79 ns); 23ede0e all four within the earlier table's bounds (tightest 8.48 ns) | yes on the seeds routed | release run, b6921ff; 0b8b56d |
 | External interfaces | a timing budget for each, assumed figures marked | receive and transmit links (the receive link untrained and trained), SPI port, reference clock, reset, trigger and interrupt pins | yes, on marked assumptions | `doc/link_io.rst`, `doc/io_timing.rst` |
 | Every unit alone, out of context | about 123 MHz (eigen solver about 82 MHz) | every unit meets on seeds 1 to 3; the receive link with its trainer 146.5, 144.1 and 142.4 MHz | yes | `runs/ooc-*.md`; `runs/ooc-link-trainer.md`, 717fda3 |
-| Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,399.225 to 2,399.700 core clocks at the pins in the full-length run, unchanged across its relock (2,399.4549 and 2,399.3130 core clocks with the wander taken out on the two cards, before and after; 2.0: 2,400.4540 and 2,400.3120, see known issue 31) | yes | release run `make long`, 23ede0e |
-| RTL bit exact with the model | every output sample | 53 top-level tests bit exact at the pins in CI (2.0: 43) and all 77 in the coverage build (2.0: 52), 18 unit testbenches (2.0: 14), 61,417 words of the full-length run | yes | release run, 23ede0e |
-| Full-length run at the stated rates | 7.68 MS/s per antenna, 368.64 Mb/s per pair, 5.7 covariance updates a core clock | both cards trained with every pair skewed, then eight 1 ms windows bit exact; card rates within the wander's allowance, baseband rates within 0.01 ppm of the reference, 5.6667 updates a clock with eight slots against 5.6667 needed, no buffer over- or underflow | yes | release run `make long`, 23ede0e |
-| Relock after a clock loss | within 1 ms, same latency | card valid 9.46 us after its clock returned, on the committed delays, latency unchanged | yes | release run `make long`, 23ede0e |
-| Link training | every pair's kept point within the decision rule's bound of the eye centre, lags right, card back at the same latency and bit exact | met in `train_skew` (25 ps) and on card B, in `train_skew_step12` and `_step35`, and on all ten pairs of the full-length run (in the full-length run at 25 ps every kept tap is at most 0.71 taps from its eye centre on card A and 1.00 on card B, against bounds of 1.10 and 1.43 taps) | yes | release run `make coverage` and `make long`, 23ede0e |
-| Scan time | well under 1 ms | 394 us from the start write to busy clearing on card A (polled about once a microsecond); card B, read only after card A's results, clears within 433 us; the specification's worst case is 400.1 us | yes | release run `make long`, 23ede0e |
-| Untrained link | as release 2.0 | load values 11 and 29 reproduce release 2.0's words at the pins on every existing test; a skew the load values cannot capture gives errors untrained and is recovered by training (`train_untrained_fails`) | yes | release run, 23ede0e |
-| DR-20 to DR-24 | a test each | `train_error_rate`, `train_narrow_eye`, `train_frame_fail`, `train_skew*`, `train_abort`, `train_refused`, `train_repeat`, `train_switch_order`, the unit testbench of the decision | yes | release run, 23ede0e |
+| Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,399.225 to 2,399.700 core clocks at the pins in the full-length run, unchanged across its relock (2,399.4549 and 2,399.3130 core clocks with the wander taken out on the two cards, before and after; 2.0: 2,400.4540 and 2,400.3120, see known issue 31) | yes | release run `make long`, b6921ff |
+| RTL bit exact with the model | every output sample | 57 top-level tests bit exact at the pins in CI (23ede0e: 53; 2.0: 43) and all 80 in the coverage build (23ede0e: 77; 2.0: 52), 18 unit testbenches (2.0: 14), 61,417 words of the full-length run | yes | release run, b6921ff |
+| Full-length run at the stated rates | 7.68 MS/s per antenna, 368.64 Mb/s per pair, 5.7 covariance updates a core clock | both cards trained with every pair skewed, then eight 1 ms windows bit exact; card rates within the wander's allowance, baseband rates within 0.01 ppm of the reference, 5.6667 updates a clock with eight slots against 5.6667 needed, no buffer over- or underflow | yes | release run `make long`, b6921ff |
+| Relock after a clock loss | within 1 ms, same latency | card valid 9.46 us after its clock returned, on the committed delays, latency unchanged | yes | release run `make long`, b6921ff |
+| Link training | every pair's kept point within the decision rule's bound of the eye centre, lags right, card back at the same latency and bit exact | met in `train_skew` (25 ps) and on card B, in `train_skew_step12` and `_step35`, and on all ten pairs of the full-length run (in the full-length run at 25 ps every kept tap is at most 0.71 taps from its eye centre on card A and 1.00 on card B, against bounds of 1.10 and 1.43 taps) | yes | release run `make coverage` and `make long`, b6921ff |
+| Scan time | well under 1 ms | 394 us from the start write to busy clearing on card A (polled about once a microsecond); card B, read only after card A's results, clears within 433 us; the specification's worst case is 400.1 us | yes | release run `make long`, b6921ff |
+| Untrained link | as release 2.0 | load values 11 and 29 reproduce release 2.0's words at the pins on every existing test; a skew the load values cannot capture gives errors untrained and is recovered by training (`train_untrained_fails`) | yes | release run, b6921ff |
+| DR-20 to DR-24 | a test each | `train_error_rate`, `train_narrow_eye`, `train_frame_fail`, `train_skew*`, `train_abort`, `train_refused`, `train_repeat`, `train_switch_order`, the unit testbench of the decision | yes | release run, b6921ff |
 | Receive budget after training | margin each side | 0.805 ns at the nominal 25 ps step, 0.143 ns at 12.5 ps, 0.269 ns at 35 ps (0.801 ns with a whole eye), against 0.626 ns with the fixed taps | see known issue 27 | `doc/link_io.rst`, trained budget |
 | Reconstruction error, no band flagged | 45 dB below the signal, noise at -26 dBFS | 89.2 dB | yes | `make perf`, release run and 1001a80 |
 | Reconstruction error, unflagged bands not next to a flagged band | 45 dB, noise at -26 dBFS | 49.3 dB worst: 50.6 dB two bands away, 49.3 dB three or more away | yes | `make perf`, release run and 1001a80 |
@@ -219,12 +223,12 @@ release 2.0 figure follows it as "2.0:".
 | Card loss and return with an interferer | 25 dB on the remaining antennas, invalid antennas zero | 44.8 dB worst block mid-window, 46.0 dB at window boundaries, lost card all zero | yes | `make perf` and top-level `card_loss`, `forgetting_card_loss`, release run |
 | Direction change in a band that stays flagged | reported (no bar) | same slot, no fresh start; new direction 11.1, 21.0 and 29.9 dB in windows `k + 2` to `k + 4`, nulled to 25 dB from `k + 4` | - | `make perf` and top-level `forgetting_slot_keep`, release run |
 | Freed slot taken by another band | nulled from its first hand-over (DR-5) | starts fresh, 45.4 dB in window 5, two windows after the assignment | yes | `make perf` and top-level `forgetting_reassign`, release run |
-| Line coverage of the RTL by the top-level testbench | 90% | 97.4% (3,329 of 3,418 lines; 99.6% without the 76 waived); unit testbenches 91.1% (2,704 of 2,969) (2.0: 97.0%, 2,641 of 2,722; units 95.9%) | yes | release run `make coverage`, 23ede0e |
-| Smoke test on the synthesized netlist | bit exact at the pins, fails on a bad netlist | bit exact, 4,746 words, without the accumulator's internal-probe checks; fails with one output LUT inverted | yes | release run `make netlist`, 23ede0e; failure shown in `runs/netlist-smoke.md`, c341e0a |
-| Four-state run (Icarus) | no X or Z on a control output after reset | none on 92 control signals of the top level (d61bd14: 94; 2.0: 80), 103 watched signals (d61bd14: 104; 2.0: 90) and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, 23ede0e; failure in `runs/release-2.0.md`, 1571828 |
-| Planted faults | every one caught | 17 of 17 (2.0: 10 of 10), among them three in the trainer, two in the supervisor's pattern state and training control and two in the receive constraints; one more row recorded as equivalent | yes | release run, 23ede0e |
-| Resources | the device | 52,970 of 83,640 logic cells (TRELLIS_COMB, 63%), 49,391 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D (2.0: 44,962 cells, 44,529 FF) | yes | release run, seed 1, 23ede0e |
-| CI time | about 20 minutes, at most 180 | 33 min 11 s from a clean clone of c443ee9 with an empty HOME on an otherwise idle machine (by the build folder's file times: unit testbenches 2 min, top-level tests and the four-state run 10 min, synthesis 6 min, planted faults 14 min); 39 min 52 s from a clean clone of 4776c87 while the release run's checks and six routed runs shared the machine; 13 min 16 s from a clean clone of 4f1529c (febffd4: 14 min 17 s beside eight routed runs): 454 model tests, 18 unit testbenches, 53 top-level tests, the four-state run and 17 planted faults (2.0: 6 min 50 s) | under 180 minutes; over the 20 aimed at, known issue 33 | `.ci/run`, c443ee9 |
+| Line coverage of the RTL by the top-level testbench | 90% | 97.4% (3,344 of 3,433 lines; 99.6% without the 76 waived); unit testbenches 91.5% (2,731 of 2,984) (23ede0e: 97.4%, units 91.1%) (2.0: 97.0%, 2,641 of 2,722; units 95.9%) | yes | release run `make coverage`, b6921ff |
+| Smoke test on the synthesized netlist | bit exact at the pins, fails on a bad netlist | bit exact, 4,746 words, without the accumulator's internal-probe checks; fails with one output LUT inverted | yes | release run `make netlist`, b6921ff; failure shown in `runs/netlist-smoke.md`, c341e0a |
+| Four-state run (Icarus) | no X or Z on a control output after reset | none on 92 control signals of the top level (d61bd14: 94; 2.0: 80), 103 watched signals (d61bd14: 104; 2.0: 90) and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, b6921ff; failure in `runs/release-2.0.md`, 1571828 |
+| Planted faults | every one caught | 17 of 17 (2.0: 10 of 10), among them three in the trainer, two in the supervisor's pattern state and training control and two in the receive constraints; one more row recorded as equivalent | yes | release run, b6921ff |
+| Resources | the device | 53,014 of 83,640 logic cells (TRELLIS_COMB, 63%), 49,429 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D (23ede0e: 52,970 cells, 49,391 FF; 2.0: 44,962 cells, 44,529 FF) | yes | release run, seed 4, b6921ff |
+| CI time | about 20 minutes, at most 180 | 32 min 57 s from a clean clone of bfd2bdc with an empty HOME while three routed runs shared the machine (454 model tests, 18 unit testbenches, 57 top-level tests, the four-state run and 17 planted faults); 33 min 11 s from a clean clone of c443ee9 with an empty HOME on an otherwise idle machine (by the build folder's file times: unit testbenches 2 min, top-level tests and the four-state run 10 min, synthesis 6 min, planted faults 14 min); 39 min 52 s from a clean clone of 4776c87 while the release run's checks and six routed runs shared the machine; 13 min 16 s from a clean clone of 4f1529c (febffd4: 14 min 17 s beside eight routed runs): 454 model tests, 18 unit testbenches, 53 top-level tests, the four-state run and 17 planted faults (2.0: 6 min 50 s) | under 180 minutes; over the 20 aimed at, known issue 33 | `.ci/run`, bfd2bdc and c443ee9 |
 
 ## Known issues
 
@@ -282,7 +286,16 @@ Each entry gives the figure, the cause and what was tried.
    now slow: 121 to 214 minutes of nextpnr a seed in the fourth run
    (third run 49 to 106, release 2.0 42 to 51), on a machine shared with
    the release's checks, a CI run and two more routed runs for the first
-   hours; the cause was not looked at further.
+   hours; the cause was not looked at further. For b6921ff, the release
+   with the new lock rule, the target is not shown: its release run routed
+   only seed 4 (1.496 ns, limited by the register file's write check)
+   before it was stopped, about 2 h 15 min into routing, with seeds 1 and 2
+   still far from converged and seed 3 on its last few dozen overused
+   wires (`runs/pnr-20-release-3.0-run5.md`). The layout of 0b8b56d, the
+   same design before the threshold change, kept 0.370 ns on seed 1
+   through the detector's threshold enable (`runs/pnr-19-lock-rule.md`);
+   b6921ff takes that enable from a flip-flop, but no finished seed 1 of
+   b6921ff shows the result yet.
 3. **I/O budgets rest partly on assumed figures.** The global clock network
    delay (assumed 1.0 to 3.0 ns), the board's flight times, the SPI
    master's setup and clock-to-output, the DELAYF step, the cards' and the
@@ -520,7 +533,9 @@ Each entry gives the figure, the cause and what was tried.
 
 33. **CI takes longer than the 20 minutes aimed at.** `.ci/run` from a
     clean clone of c443ee9 with an empty HOME passed in 33 min 11 s on an
-    otherwise idle machine, against 13 min 16 s from 4f1529c earlier. The
+    otherwise idle machine, and from bfd2bdc, with four more top-level
+    tests, in 32 min 57 s beside three routed runs, against 13 min 16 s
+    from 4f1529c earlier. The
     planted faults, which run one at a time with their baselines, took 14
     of those minutes, the top-level tests and the four-state run 10 and
     synthesis 6. Why the same steps took less at 4f1529c was not found;
