@@ -120,11 +120,13 @@ period, and the detector's threshold register enabled from flip-flops.
 Nothing changes at the pins. Its fifth release run, `make release` on a
 clean clone with an empty `build/` (`runs/release-3.0-run5.md`,
 `runs/pnr-20-release-3.0-run5.md`), passes every check outside the routed
-runs. Of the routed runs only seed 4 had finished when the run was
-stopped, about 2 h 15 min into routing: it meets every clock with 1.496 ns of
-core setup slack. Seeds 1 to 3 were still routing, so the release's
-timing target, every clock and 0.5 ns of core slack on all four seeds, is
-not shown for b6921ff (known issue 2). The layout of 0b8b56d, the same
+runs. Of the routed runs seeds 3 and 4 had finished when the run was
+stopped, about 2 h 15 min into routing. Both meet every clock, seed 4
+with 1.496 ns of core setup slack and seed 3 with 0.488 ns, 12 ps under
+the 0.5 ns aimed at, through the register file's write check. Seeds 1 and
+2 were still routing. The release's timing target, every clock and 0.5 ns
+of core slack on all four seeds, is therefore missed for b6921ff (known
+issue 2). The layout of 0b8b56d, the same
 design before the threshold change (`runs/pnr-19-lock-rule.md`), met
 every clock on seeds 1, 3 and 4 but kept 0.370 ns on seed 1 through the
 threshold register's enable. The fourth run, on 23ede0e
@@ -166,11 +168,11 @@ all 80 in the coverage build, 18 unit testbenches, the full-length run
 with both cards trained first), 97.4% line coverage of the RTL by the
 top-level testbench, the netlist smoke test, the four-state run, every
 planted fault caught (17), the performance figures of release 2.0
-unchanged, and on seed 4, the only seed routed, every clock met with
-1.496 ns of core setup slack and every crossing bit within its bound.
+unchanged, and on seeds 3 and 4, the seeds routed, every clock met and
+every crossing bit within its bound.
 
-Open: the routed runs of seeds 1 to 3 of b6921ff, which did not finish
-within the run, so the timing target is not shown on all four seeds. The
+Open: the core margin of b6921ff (0.488 ns on seed 3) and the routed
+runs of its seeds 1 and 2, which did not finish within the run. The
 45 dB reconstruction bar is missed on the two neighbours of a flagged band
 (31.3 dB). Hold against the clock network's skew is still not
 judged, the I/O budgets rest on marked assumptions, the trained sample
@@ -183,7 +185,7 @@ against the 20 aimed at. The known issues give each.
 
 Figures come from the run and commit named beside them. "Release run" is
 the fifth `make release` of 3.0, on b6921ff (`runs/release-3.0-run5.md`,
-`runs/pnr-20-release-3.0-run5.md`), of which only seed 4 routed in time;
+`runs/pnr-20-release-3.0-run5.md`), of which seeds 3 and 4 routed in time;
 the fourth, on 23ede0e, is in `runs/release-3.0-run4.md` and
 `runs/pnr-18-release-3.0-run4.md`, and the first three, on d61bd14,
 d4cc844 and 8aa0de8, in `runs/release-3.0.md`, `runs/release-3.0-run2.md`,
@@ -194,11 +196,11 @@ release 2.0 figure follows it as "2.0:".
 
 | Target | Bar | Figure | Met | Run, commit |
 |---|---|---|---|---|
-| Every clock on the LFE5U-85F | 92.16 MHz core, every clock met on the committed seed and at least one other, all four reported, no allow-fail option | b6921ff: seed 4 met (core 106.91 MHz, eigen 83.02 MHz against 61.44, receive and SPI clocks met); seeds 1 to 3, the committed seed among them, not finished when the run was stopped. 0b8b56d: seeds 1, 3 and 4 met, core 95.42, 99.12 and 103.86 MHz. 23ede0e: all four met, core 102.50, 104.36, 106.17 and 103.59 MHz (2.0: 108.10, 102.46, 105.85, 107.23 MHz) | not shown for b6921ff, known issue 2 | release run, b6921ff; `runs/pnr-19-lock-rule.md`, 0b8b56d; fourth release run, 23ede0e |
-| Core setup margin | 0.5 ns or more on every seed | b6921ff: 1.496 ns on seed 4, seeds 1 to 3 not finished. 0b8b56d: 0.370, 0.761 and 1.222 ns on seeds 1, 3 and 4 (seed 1 through the detector's threshold enable, changed in b6921ff). 23ede0e: 1.094, 1.268, 1.431 and 1.197 ns (8aa0de8: 1.075, 0.766, 0.318, 1.612; 2.0: 1.599, 1.090, 1.403, 1.524 ns) | not shown for b6921ff, known issue 2 | release run, b6921ff; `runs/pnr-19-lock-rule.md`, 0b8b56d; fourth release run, 23ede0e |
-| Hold, nextpnr | no violation | none on seed 4 of b6921ff or on seeds 1, 3 and 4 of 0b8b56d, with the global clocks taken as skew free (23ede0e: none on all four) | yes on the seeds routed | release run, b6921ff; 0b8b56d |
-| Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated on `clk_core` 0.228 ns on seed 4 of b6921ff (0b8b56d: 0.228, 0.363 and 0.228 ns on seeds 1, 3 and 4; 23ede0e: 0.228 ns on all four), 0.394 ns on every other clock | not judged | release run, b6921ff |
-| Clock crossings | every bit synchronized and bounded in the routed delays | 2,844 bits in 48 crossings (23ede0e: 2,843; 2.0: 1,780 in 29), against the table whose Gray buses are bounded by the shorter of their two periods, every bit at its synchronizer or bundled register and within its bound on seed 4 of b6921ff (tightest margin 7.73 ns) and on seeds 1, 3 and 4 of 0b8b56d (8.79, 8.36, 8.79 ns); 23ede0e all four within the earlier table's bounds (tightest 8.48 ns) | yes on the seeds routed | release run, b6921ff; 0b8b56d |
+| Every clock on the LFE5U-85F | 92.16 MHz core, every clock met on the committed seed and at least one other, all four reported, no allow-fail option | b6921ff: seeds 3 and 4 met (core 96.51 and 106.91 MHz, eigen 82.30 and 83.02 MHz against 61.44, receive and SPI clocks met); seeds 1 and 2, the committed seed among them, not finished when the run was stopped. 0b8b56d: seeds 1, 3 and 4 met, core 95.42, 99.12 and 103.86 MHz. 23ede0e: all four met, core 102.50, 104.36, 106.17 and 103.59 MHz (2.0: 108.10, 102.46, 105.85, 107.23 MHz) | not shown for b6921ff, known issue 2 | release run, b6921ff; `runs/pnr-19-lock-rule.md`, 0b8b56d; fourth release run, 23ede0e |
+| Core setup margin | 0.5 ns or more on every seed | b6921ff: 0.488 ns on seed 3 (the register file's write check) and 1.496 ns on seed 4, seeds 1 and 2 not finished. 0b8b56d: 0.370, 0.761 and 1.222 ns on seeds 1, 3 and 4 (seed 1 through the detector's threshold enable, changed in b6921ff). 23ede0e: 1.094, 1.268, 1.431 and 1.197 ns (8aa0de8: 1.075, 0.766, 0.318, 1.612; 2.0: 1.599, 1.090, 1.403, 1.524 ns) | no for b6921ff, known issue 2 | release run, b6921ff; `runs/pnr-19-lock-rule.md`, 0b8b56d; fourth release run, 23ede0e |
+| Hold, nextpnr | no violation | none on seeds 3 and 4 of b6921ff or on seeds 1, 3 and 4 of 0b8b56d, with the global clocks taken as skew free (23ede0e: none on all four) | yes on the seeds routed | release run, b6921ff; 0b8b56d |
+| Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated on `clk_core` 0.228 ns on seeds 3 and 4 of b6921ff (0b8b56d: 0.228, 0.363 and 0.228 ns on seeds 1, 3 and 4; 23ede0e: 0.228 ns on all four), 0.394 ns on every other clock | not judged | release run, b6921ff |
+| Clock crossings | every bit synchronized and bounded in the routed delays | 2,844 bits in 48 crossings (23ede0e: 2,843; 2.0: 1,780 in 29), against the table whose Gray buses are bounded by the shorter of their two periods, every bit at its synchronizer or bundled register and within its bound on seeds 3 and 4 of b6921ff (tightest margins 8.48 and 7.73 ns) and on seeds 1, 3 and 4 of 0b8b56d (8.79, 8.36, 8.79 ns); 23ede0e all four within the earlier table's bounds (tightest 8.48 ns) | yes on the seeds routed | release run, b6921ff; 0b8b56d |
 | External interfaces | a timing budget for each, assumed figures marked | receive and transmit links (the receive link untrained and trained), SPI port, reference clock, reset, trigger and interrupt pins | yes, on marked assumptions | `doc/link_io.rst`, `doc/io_timing.rst` |
 | Every unit alone, out of context | about 123 MHz (eigen solver about 82 MHz) | every unit meets on seeds 1 to 3; the receive link with its trainer 146.5, 144.1 and 142.4 MHz | yes | `runs/ooc-*.md`; `runs/ooc-link-trainer.md`, 717fda3 |
 | Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,399.225 to 2,399.700 core clocks at the pins in the full-length run, unchanged across its relock (2,399.4549 and 2,399.3130 core clocks with the wander taken out on the two cards, before and after; 2.0: 2,400.4540 and 2,400.3120, see known issue 31) | yes | release run `make long`, b6921ff |
@@ -287,11 +289,12 @@ Each entry gives the figure, the cause and what was tried.
    (third run 49 to 106, release 2.0 42 to 51), on a machine shared with
    the release's checks, a CI run and two more routed runs for the first
    hours; the cause was not looked at further. For b6921ff, the release
-   with the new lock rule, the target is not shown: its release run routed
-   only seed 4 (1.496 ns, limited by the register file's write check)
-   before it was stopped, about 2 h 15 min into routing, with seeds 1 and 2
-   still far from converged and seed 3 on its last few dozen overused
-   wires (`runs/pnr-20-release-3.0-run5.md`). The layout of 0b8b56d, the
+   with the new lock rule, the target is missed: its release run routed
+   seeds 3 and 4 before it was stopped, about 2 h 15 min into routing,
+   and seed 3 keeps 0.488 ns, 12 ps short, through the register file's
+   write check (3.80 ns of logic), named above as the next path to
+   shorten; seed 4 keeps 1.496 ns through the same check, and seeds 1 and
+   2 were unfinished (`runs/pnr-20-release-3.0-run5.md`). The layout of 0b8b56d, the
    same design before the threshold change, kept 0.370 ns on seed 1
    through the detector's threshold enable (`runs/pnr-19-lock-rule.md`);
    b6921ff takes that enable from a flip-flop, but no finished seed 1 of

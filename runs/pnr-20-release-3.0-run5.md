@@ -8,27 +8,28 @@ at about 18:35 UTC. The release's other checks shared the machine for the
 first hour, and seeds 1 and 3 of the lock-rule layout (`runs/pnr-19-lock-rule.md`)
 for the first twenty minutes.
 
-Seed 4 routed in 6,955 s of nextpnr and meets every clock with 1.496 ns
-of core setup slack. Seeds 1 to 3 had not finished at 20:50 UTC, 2 h 15
-min into routing (about 7,700 s of nextpnr each), and were stopped at
-landing: seed 1 with 64,024 overused wires left, seed 2 with 11,815 and
-seed 3 with 64, where the router had spent its last 20 minutes. So the
+Seeds 4 and 3 routed in 6,955 and 9,094 s of nextpnr and meet every
+clock. Seed 4 keeps 1.496 ns of core setup slack, seed 3 0.488 ns, 12 ps
+short of the 0.5 ns aimed at. Seeds 1 and 2 had not finished at 20:53
+UTC, about 2 h 15 min into routing, and were stopped at landing, seed 1
+with 58,097 overused wires left and seed 2 with 1,314. So the
 target of the release, every clock and 0.5 ns of core slack on all four
 seeds with all four reported, is not shown for b6921ff, and
 `check_pnr.py`, the hold check and the per-seed reports of the target
-did not run. The figures of seed 4 below were taken by running the
-target's scripts on it by hand.
+did not run. The figures of seeds 3 and 4 below were taken by running
+the target's scripts on them by hand.
 
 | Seed | Core | Worst core setup slack | Eigen | clk_rx_a slack | clk_rx_b slack | nextpnr |
 |---|---|---|---|---|---|---|
-| 1 | not finished | - | - | - | - | stopped after about 7,700 s |
-| 2 | not finished | - | - | - | - | stopped after about 7,800 s |
-| 3 | not finished | - | - | - | - | stopped after about 7,700 s |
+| 1 | not finished | - | - | - | - | stopped after about 8,300 s |
+| 2 | not finished | - | - | - | - | stopped after about 8,300 s |
+| 3 | 96.51 MHz | 0.488 ns | 82.30 MHz | 3.093 ns | 1.621 ns | 9,094 s |
 | 4 | 106.91 MHz | 1.496 ns | 83.02 MHz | 2.372 ns | 1.337 ns | 6,955 s |
 
 ```
 seed 1: Info:     866000 |   297010     564839 |  346   654 |     64024|      15.87    7689.68|
-seed 3: Info:     822000 |   269790     543708 |  468   532 |        64|      57.84    7665.42|
+seed 3: Info: Max frequency for clock '$glbnet$clk_core': 96.51 MHz (PASS at 92.17 MHz)
+seed 3: 88083 endpoints, 0 failing setup, worst setup slack 0.488 ns, worst hold slack 0.228 ns (no clock skew modelled)
 seed 4: Info: Max frequency for clock '$glbnet$clk_core': 106.91 MHz (PASS at 92.17 MHz)
 seed 4: 88083 endpoints, 0 failing setup, worst setup slack 1.496 ns, worst hold slack 0.228 ns (no clock skew modelled)
 seed 4: Info: 	        TRELLIS_COMB:   53014/  83640    63%
@@ -40,13 +41,14 @@ Core setup slack by seed, ns:
 |---|---|---|---|---|
 | 23ede0e (fourth run) | 1.094 | 1.268 | 1.431 | 1.197 |
 | 0b8b56d (lock rule, outside a release run) | 0.370 | stopped | 0.761 | 1.222 |
-| b6921ff (this run) | not finished | not finished | not finished | 1.496 |
+| b6921ff (this run) | not finished | not finished | 0.488 | 1.496 |
 
 ## What limits the core
 
 The detector's threshold enable, the worst path of seeds 1 and 4 of
-0b8b56d, no longer appears among the worst paths. Seed 4's worst core path
-is the register file's write check, as on two of 23ede0e's extra seeds:
+0b8b56d, no longer appears among the worst paths. The worst core path of seeds 3 and 4
+is the register file's write check, as on two of 23ede0e's extra seeds
+(seed 3: 3.80 ns of logic and 6.56 ns of routing, 0.488 ns; seed 4):
 
 ```
 Source registers.cfg_iterations_TRELLIS_FF_Q_1.Q
@@ -55,20 +57,22 @@ Sink registers.write_commit_TRELLIS_FF_Q.DI
 3.78 ns logic, 5.58 ns routing
 ```
 
-Whether the threshold change restores seed 1's margin is not known,
-because seed 1 did not finish.
+The write check compares a write against the other configuration values
+before it is refused. It was named in the fourth run as the next path to
+shorten and was not changed here. Whether the threshold change restores
+seed 1's margin is not known, because seed 1 did not finish.
 
 ## Other checks
 
-Seed 4: crossings 2,844 bits in 48, every bit within its bound against
-the table with the tightened Gray bound, tightest margin 7.73 ns (the
-forwarded clock's reset). Hold without the clock network's skew: no
+Seeds 3 and 4: crossings 2,844 bits in 48, every bit within its bound
+against the table with the tightened Gray bound, tightest margin 8.48 and
+7.73 ns (the forwarded clock's reset). Hold without the clock network's skew: no
 violation, `clk_core` tolerates 0.228 ns and every other clock 0.394 ns.
 Use: 53,014 of 83,640 TRELLIS_COMB (63%), 49,429 TRELLIS_FF, 146 DP16KD,
 126 MULT18X18D. Floorplan use: left region 25,711 LUT4 of its units,
 centre 11,060, right 8,226, control 3,548.
 
 Not run: the hold and crossing checks, pin delays and floorplan use of
-seeds 1 to 3, and `check_pnr.py`'s verdict over the four seeds.
+seeds 1 and 2, pin delays and floorplan use of seed 3, and `check_pnr.py`'s verdict over the four seeds.
 
 ![placement of seed 4](pnr-20-placement-seed4.png)

@@ -32,8 +32,8 @@ empty folder outside the clone, and the release target ran there:
     make release -j2
 
 It started at 18:10:41 UTC. Every check outside `make pnr` had passed
-by about 19:20. Of the four routed seeds only seed 4 had finished when
-the run was stopped at landing, after about 2 h 15 min of routing
+by about 19:20. Of the four routed seeds, seeds 3 and 4 had finished
+when the run was stopped at landing, after about 2 h 15 min of routing
 (`runs/pnr-20-release-3.0-run5.md`), so the target did not end and has no
 exit status.
 
@@ -55,22 +55,25 @@ exit status.
 | `make coverage` | all 80 top-level tests pass; top level 3,344 of 3,433 lines, 97.4% (99.6% without the 76 waived); unit testbenches 2,731 of 2,984, 91.5% | pass |
 | `make netlist` | smoke test bit exact at the pins over 4,746 words | pass |
 | `make pnr`, seed 4 | every clock met, core 106.91 MHz, 1.496 ns of core setup slack; crossings within bounds (tightest 7.73 ns); no hold violation with the global clocks skew free, `clk_core` tolerating 0.228 ns | pass |
-| `make pnr`, seeds 1 to 3 | not finished after about 7,700 s of nextpnr each (64,024, 11,815 and 64 overused wires left) | not shown |
+| `make pnr`, seed 3 | every clock met, core 96.51 MHz, 0.488 ns of core setup slack through the register file's write check, 12 ps under the 0.5 ns aimed at; crossings within bounds (tightest 8.48 ns) | clocks pass, margin missed |
+| `make pnr`, seeds 1 and 2 | not finished after about 8,300 s of nextpnr each (58,097 and 1,314 overused wires left) | not shown |
 
 ## Against the fourth run
 
 | Figure | 23ede0e (fourth run) | 0b8b56d (lock rule, outside a release) | b6921ff (this run) |
 |---|---|---|---|
-| Core, routed, seeds 1 to 4 | 102.50 / 104.36 / 106.17 / 103.59 MHz | 95.42 / stopped / 99.12 / 103.86 MHz | not finished / not finished / not finished / 106.91 MHz |
-| Worst core setup slack | 1.094 / 1.268 / 1.431 / 1.197 ns | 0.370 / - / 0.761 / 1.222 ns | - / - / - / 1.496 ns |
-| nextpnr a seed | 121 to 214 min | 84 to 177 min, seed 2 stopped | 116 min on seed 4, the others unfinished after about 128 min |
+| Core, routed, seeds 1 to 4 | 102.50 / 104.36 / 106.17 / 103.59 MHz | 95.42 / stopped / 99.12 / 103.86 MHz | not finished / not finished / 96.51 / 106.91 MHz |
+| Worst core setup slack | 1.094 / 1.268 / 1.431 / 1.197 ns | 0.370 / - / 0.761 / 1.222 ns | - / - / 0.488 / 1.496 ns |
+| nextpnr a seed | 121 to 214 min | 84 to 177 min, seed 2 stopped | 152 and 116 min on seeds 3 and 4, seeds 1 and 2 unfinished after about 138 min |
 | Crossings | 2,843 bits in 48 | 2,844 bits in 48 | 2,844 bits in 48 |
 
 ## What failed or was not checked
 
-- Seeds 1 to 3 did not finish routing within the run, so the release's
-  timing target (every clock and 0.5 ns of core setup slack on all four
-  seeds) is not shown for b6921ff, and the target's verdict over the four
+- Seed 3 keeps 0.488 ns of core setup slack, under the 0.5 ns aimed at,
+  through the register file's write check. Seeds 1 and 2 did not finish
+  routing within the run, so the release's timing target (every clock and
+  0.5 ns of core setup slack on all four seeds) is missed on seed 3 and
+  not shown on seeds 1 and 2 for b6921ff, and the target's verdict over the four
   seeds, its hold check and the per-seed reports did not run. The cause of
   the long routing was not looked at (README known issue 2).
 - The CI run of this stop is from a clean clone of bfd2bdc, whose RTL is
