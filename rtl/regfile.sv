@@ -245,6 +245,12 @@ module regfile
   // configuration writes
   logic [11:0] window_request;
   logic [3:0]  iteration_request;
+  // The shortest window that the current ITERATIONS allows, kept in a
+  // register beside it and loaded in the same clock from the same value, so
+  // that a WINDOW_HOPS write is judged by one 12-bit comparison instead of
+  // through the window_min arithmetic on cfg_iterations. At most
+  // window_min(15) = 155, so eight bits hold it.
+  logic [7:0]  iteration_window_min;
 
   assign window_request    = req_wdata[11:0];
   assign iteration_request = req_wdata[3:0];
@@ -259,10 +265,9 @@ module regfile
     write_rejected = 1'b0;
     if (write_strobe) begin
       case (req_address)
-        15'h0003: write_rejected = req_wdata[31:12] != 0
-                                  || int'(window_request) < window_min(int'(cfg_iterations));
+        15'h0003: write_rejected = req_wdata[31:12] != 0 || window_request < {4'd0, iteration_window_min};
         15'h0004: write_rejected = req_wdata[31:4] != 0 || iteration_request == 0
-                                  || window_min(int'(iteration_request)) > int'(cfg_window_hops);
+                                  || 12'(window_min(int'(iteration_request))) > cfg_window_hops;
         15'h0007: write_rejected = req_wdata[31:6] != 0 || req_wdata[5:0] == 0
                                   || req_wdata[5:0] > 6'd32;
         15'h000C: write_rejected = req_wdata[31:4] != 0
@@ -290,6 +295,7 @@ module regfile
     if (rst_device) begin
       cfg_window_hops     <= 12'(WINDOW_DEFAULT);
       cfg_iterations      <= 4'(ITER_DEFAULT);
+      iteration_window_min <= 8'(window_min(ITER_DEFAULT));
       cfg_thresh_on       <= 16'(THRESH_ON_DEFAULT);
       cfg_thresh_off      <= 16'(THRESH_OFF_DEFAULT);
       cfg_floor_rank      <= 6'(FLOOR_RANK_DEFAULT);
@@ -306,7 +312,10 @@ module regfile
     end else if (write_commit) begin
       case (req_address)
         15'h0003: cfg_window_hops <= window_request;
-        15'h0004: cfg_iterations <= iteration_request;
+        15'h0004: begin
+          cfg_iterations       <= iteration_request;
+          iteration_window_min <= 8'(window_min(int'(iteration_request)));
+        end
         15'h0005: cfg_thresh_on <= req_wdata[15:0];
         15'h0006: cfg_thresh_off <= req_wdata[15:0];
         15'h0007: cfg_floor_rank <= req_wdata[5:0];

@@ -35,6 +35,8 @@
 `define PROBE_REQ_ADDRESS dut.registers.req_address
 `define PROBE_REQ_WDATA dut.registers.req_wdata
 `define PROBE_REQ_WRITE dut.registers.req_write
+`define PROBE_CFG_ITERATIONS dut.registers.cfg_iterations
+`define PROBE_ITERATION_WINDOW_MIN dut.registers.iteration_window_min
 
 // corner-turn traffic and projection output for the assertions
 `define PROBE_A_WE dut.a_we

@@ -808,6 +808,25 @@ module tb_top;
   `define PROBE_LINK_STATE dut.frontend.state
 `endif
 
+  // The register file judges a WINDOW_HOPS write against a window minimum
+  // that it keeps beside ITERATIONS. It must equal window_min of the value
+  // that ITERATIONS holds in every clock after the first device reset,
+  // otherwise a write would be judged against the wrong bound.
+`ifndef NETLIST
+  bit window_min_seen = 1'b0;
+
+  always @(posedge `PROBE_CLK) begin
+    if (`PROBE_RST_DEVICE) begin
+      window_min_seen = 1'b1;
+    end else if (window_min_seen
+                 && `PROBE_ITERATION_WINDOW_MIN !== 8'(nuller_pkg::window_min(int'(`PROBE_CFG_ITERATIONS)))) begin
+      fail($sformatf("register file window minimum %0d, ITERATIONS %0d wants %0d", `PROBE_ITERATION_WINDOW_MIN,
+                     `PROBE_CFG_ITERATIONS, nuller_pkg::window_min(int'(`PROBE_CFG_ITERATIONS))));
+      window_min_seen = 1'b0;  // reported once
+    end
+  end
+`endif
+
   real event_time[string];
 
   task automatic note_event(input string kind, input bit logged);
