@@ -183,8 +183,10 @@ moves from one netlist to the next. Without a region it spread from column 7 to 
 57 in release 3.0's first run (d61bd14, ``runs/pnr-11-release-3.0.md``),
 and its read word and range checks carried 6 to 8 ns of routing
 (``runs/pnr-12-delay-write.md``). In the control region it sits in columns
-39 to 79 and rows 2 to 28. Its write check ends seed 1's worst core path,
-from ``cfg_iterations`` to ``write_refused``, at 1.094 ns of slack. The
+39 to 79 and rows 2 to 28. On 4af51aa its read word, from an event
+counter through the read multiplexer into the acknowledge word, ends seed
+1's worst core path at 0.759 ns of slack, 8.18 ns of it routing
+(``runs/pnr-21-release-3.0-run6.md``). The
 SPI port sits in columns 55 to 64 and rows 2 to 12.
 
 Seven constrained cells sit just outside the control region. We take them
