@@ -104,6 +104,11 @@ errors. `reset_core_link_bits` writes COMMAND
 CNT_FRAME_ERR_B as 0 after each, and `meet_reset_core_contents` now reads
 every counter after its 0x3F write too.
 
+In every top-level RTL run the testbench also checks, each core clock
+after the first device reset, that the register file's window minimum
+(the register against which a WINDOW_HOPS write is judged) equals
+`window_min` of the value ITERATIONS holds; the run fails otherwise.
+
 `build/` is meant to be a link to a folder outside the checkout. Every stage
 of `make synth` and `make pnr` is skipped only when the content of its
 inputs is unchanged.
