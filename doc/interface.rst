@@ -139,10 +139,13 @@ whole samples gives exactly such a pair, so it is caught within a hop. A
 single bad word of any kind only counts. While the link is locked, every frame word other than the
 expected one (the hop marker where the hop index expects it, the ordinary
 word elsewhere) counts once in CNT_FRAME_ERR. A card's clock that stops or returns can
-add frame errors as well, in a number that is not specified. A clock that
-shows no edge
-for 48 core clocks (0.52 us) is taken as lost. A shorter pause is no loss,
-but the card's sampling runs on through it. Once the pause has left the
+add frame errors as well, in a number that is not specified. A clock
+whose toggle shows no edge for 48 core clocks (0.52 us), which a pause of
+45 core clocks or more can do depending on its phase, is taken as lost. A
+shorter pause is no loss, unless the card's read leaves its window during
+it (a late card whose lag and pause add up to more than six samples),
+which counts as a clock loss (the link I/O document, Read point and
+slips). The card's sampling runs on through a pause. Once the pause has left the
 clock toggle quiet for seven core clocks, which a pause of four core
 clocks or more can do, the link restarts as soon as the clock is back, as
 after a lost lock, and no sample of the resumed stream is read. A shorter
@@ -1242,9 +1245,10 @@ Links and antennas
        rest of the hop. CNT_FRAME_ERR_B reads 2 (the two marker errors) and
        still 2 30 hops later, and the slip and clock-loss counters read 0.
        A move inside a hop is tested only in the link unit testbench
-   * - A card's clock and lines stop for less than 48 core clocks while its
+   * - A card's clock and lines stop for less than 45 core clocks while its
        sampling runs on, so its stream resumes whole samples ahead of the
-       receiver's hop index
+       receiver's hop index, and the card's lag behind the other card and
+       the pause add up to no more than six samples
      - No clock loss is counted. The supervisor restarts the link when the
        clock is back, and the card relocks as for a moved stream.
      - top_link_short_stop: card A stops for 12, 24 and 36 core clocks from

@@ -516,13 +516,18 @@ Clock loss and relock
 Each receiver divides ``rx_clk`` by eight and sends the toggle through a
 two-flop synchronizer, so the core sees an edge every 4 rx clocks (43 ns)
 while the clock runs. The core's supervisor declares the clock lost after 48
-core clocks (0.52 us) without an edge. A card that lags the read point by a
-few samples slips within a sample of its clock stopping, before the timeout
+core clocks (0.52 us) without an edge of the toggle. The toggle can stay
+quiet up to about three core clocks longer than the clock pauses at the
+pins, so a pause of 45 core clocks or more can be taken as a loss,
+depending on its phase. A card that lags the read point by a few samples slips within a sample of its clock stopping, before the timeout
 can expire, so a slip seen while the toggle has been quiet for seven core
 clocks is also counted as a clock loss and not as a slip.
 
-A clock that pauses and comes back before the loss time is no loss, but
-the card's sampling ran on, so its stream resumes ahead of the receiver's
+A clock that pauses and comes back before the loss time is no loss,
+unless the card's read leaves its window during the pause: a late card
+whose lag and pause add up to more than six samples slips while the toggle
+is quiet, and that slip counts as a clock loss, as above. Otherwise the
+card's sampling ran on, so its stream resumes ahead of the receiver's
 index. A pause that leaves the toggle quiet for seven core clocks (the
 toggle normally changes every four, so a pause of four core clocks or more
 can do that, depending on its phase) makes the supervisor restart the link
