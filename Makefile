@@ -69,6 +69,7 @@ pnr: synth
 	    $(PYTHON) scripts/io_delays.py --sdf build/pnr/seed$$seed/routed.sdf --netlist build/pnr/seed$$seed/routed.json \
 	        > build/pnr/seed$$seed/io_delays.txt || status=1; \
 	    $(PYTHON) scripts/floorplan_use.py build/pnr/seed$$seed/routed.json > build/pnr/seed$$seed/floorplan_use.txt || status=1; \
+	    $(PYTHON) scripts/congestion.py build/pnr/seed$$seed/routed.json > build/pnr/seed$$seed/congestion.txt || status=1; \
 	    $(PYTHON) scripts/placement_png.py build/pnr/seed$$seed/routed.json build/pnr/seed$$seed/placement.png || status=1; \
 	done; \
 	exit $$status

@@ -56,21 +56,21 @@ Regions
      - DP16KD sites
      - MULT18X18D sites
    * - left
-     - 0 to 80
+     - 0 to 88
      - front end with both link trainers, both analysis banks,
        antenna-to-band corner turn, band detector, covariance accumulator
-     - 136, at 34 columns from 4 to 80
-     - 102, at 34 columns from 4 to 79
+     - 148, at 37 columns from 4 to 87
+     - 114, at 38 columns from 4 to 88
    * - centre
-     - 36 to 110
+     - 30 to 116
      - projection, eigen solver and its crossings
-     - 128, at 32 columns from 37 to 109
-     - 99, at 33 columns from 36 to 110
+     - 152, at 38 columns from 31 to 116
+     - 114, at 38 columns from 31 to 115
    * - right
-     - 56 to 126
+     - 50 to 126
      - band-to-antenna corner turn, both synthesis banks, transmitter
-     - 112, at 28 columns from 58 to 120
-     - 84, at 28 columns from 58 to 119
+     - 124, at 31 columns from 51 to 120
+     - 93, at 31 columns from 50 to 119
    * - spi
      - 44 to 76, rows 0 to 12 only
      - SPI port, with the MISO register and its output enable
@@ -86,7 +86,9 @@ Use on the committed seed
 -------------------------
 
 The routed run is seed 1 of ``make release`` on a clean clone of 23ede0e
-(``runs/pnr-18-release-3.0-run4.md``). ``scripts/floorplan_use.py``
+(``runs/pnr-18-release-3.0-run4.md``), placed with the regions before the
+last widening (left 0 to 80, centre 36 to 110, right 56 to 126), so the
+site counts below are those of the narrower regions. ``scripts/floorplan_use.py``
 counts the cells of each region's own units against the sites the region
 holds:
 
@@ -227,10 +229,27 @@ in use, against 40 to 60% to the right of it. So the left region now ends
 at column 80 (was 72) and the centre region at column 110 (was 96), and
 the projection and solver moved right (solver median column 103). On the
 same netlist the seed that had routed slowest finished in 71 minutes
-instead of staying unrouted after more than three hours. The overlaps
-(columns 36 to 80 between left and centre, 56 to 110 between centre and
-right) let a unit near a boundary use block RAM and multiplier sites on
-both sides of it.
+instead of staying unrouted after more than three hours.
+
+The routing time follows the placement's wire length closely. Placed
+again without routing, the four seeds of 4af51aa have a half-perimeter
+wire length (``scripts/congestion.py``) of 617,694, 629,372, 650,704 and
+680,892 tile lengths, in the same order as their routing in the sixth
+release run of 3.0: seed 1 routed in under two hours, seeds 2, 3 and 4
+kept 33, 250 and 2,017 overused wires after about 4.3 hours
+(``runs/pnr-22-routing-demand.md``). Nearly all of the difference between
+seeds lies in nets longer than 20 tiles, and 86% of the wire length is
+inside one unit: with 80% of the multipliers and 70% of the block RAM in
+use, a unit's multipliers and block RAM sit far apart in their rows. Of
+eight floorplans placed on the same netlist, only wider regions gave
+less wire on every seed (2.8, 2.2, 4.8 and 1.2% less), so the left region
+now ends at column 88 (was 80), the centre region spans columns 30 to 116
+(was 36 to 110) and the right region starts at column 50 (was 56). A
+region for the capture buffer, for the transmitter next to its pins, per
+unit boxes taken from the best seed, or rows for the projection, solver
+and synthesis banks each gave more wire. The overlaps (columns 30 to 88
+between left and centre, 50 to 116 between centre and right) let a unit
+near a boundary use block RAM and multiplier sites on both sides of it.
 
 The control region covers the top of the die from column 40 to 80 and
 down to row 28, around the SPI port. It holds the register file's 3,395
@@ -319,6 +338,11 @@ had just been merged:
        1.197 ns of core setup slack, 121 to 214 minutes of routing a seed
        on a shared machine
      - ``runs/pnr-18-release-3.0-run4.md``
+   * - left region to column 88, centre 30 to 116, right from column 50,
+       placed without routing on the netlist of 4af51aa
+     - 2.8, 2.2, 4.8 and 1.2% less wire than the regions of d4cc844 on
+       seeds 1 to 4 (600,350 to 672,812 tile lengths)
+     - ``runs/pnr-22-routing-demand.md``
 
 The regions otherwise stayed, and the failing paths were fixed in the RTL
 instead. Within a region the static placer spreads each unit over the

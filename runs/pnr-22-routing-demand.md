@@ -1,0 +1,100 @@
+# Routing demand of the placements, and wider regions
+
+Placement only (`nextpnr-ecp5 --85k --package CABGA554 --speed 7
+--placer static --no-route`, nextpnr 0.11.1, the LPF and a pre-place
+floorplan script) of the netlist of 4af51aa, which `make synth` rebuilt
+with the same cell counts as the sixth release run of 3.0 (31,781 LUT4,
+7,073 CCU2C, 703 DPR16X4, 49,437 FF, 146 DP16KD, 126 MULT18X18D). Each
+placement was written out and measured with `scripts/congestion.py`: the
+half-perimeter wire length (HPWL) of every net that the fabric routes,
+global clocks and edge clocks left out, and the RUDY estimate of routing
+demand per tile (each net's HPWL spread evenly over its bounding box).
+Nothing in this record was routed except where it says so. Seeds and
+floorplans ran side by side on one machine, up to 17 at a time.
+
+## The four seeds of 4af51aa against their routing
+
+The regions of d4cc844 (left 0 to 80, centre 36 to 110, right 56 to 126),
+seeds 1 to 4, against the sixth release run's routing of the same netlist
+(`runs/pnr-21-release-3.0-run6.md`):
+
+| Seed | HPWL (tile lengths) | RUDY per tile, 95th percentile | RUDY per 8x8 block, 90th percentile | Routing in the sixth release run |
+|---|---|---|---|---|
+| 1 | 617,694 | 136.4 | 7,137 | routed, 6,953 s of nextpnr in all |
+| 2 | 629,372 | 138.2 | 7,560 | 33 overused wires after about 4.3 h |
+| 3 | 650,704 | 147.1 | 7,723 | 250 overused wires after about 4.3 h |
+| 4 | 680,892 | 149.4 | 8,255 | 2,017 overused wires after about 4.3 h |
+
+The wire length orders the seeds exactly as their routing did, with a
+steep step between seed 1 and seed 2 (1.9% more wire, more than twice the
+routing time and not finished). The placements were checked to be those
+of the release run only through the cell counts and the ordering; nextpnr
+is deterministic for the same inputs and seed.
+
+Where the wire length goes (seed 1 / seed 4):
+
+| Net length (HPWL, tiles) | Nets, seed 1 | Share of HPWL, seed 1 | Nets, seed 4 | Share of HPWL, seed 4 |
+|---|---|---|---|---|
+| 0 to 5 | 97,892 | 17.5% | 96,892 | 15.4% |
+| 6 to 10 | 12,069 | 14.8% | 11,469 | 12.8% |
+| 11 to 20 | 8,288 | 19.7% | 7,973 | 17.3% |
+| 21 to 40 | 4,925 | 22.8% | 6,377 | 26.7% |
+| over 40 | 2,656 | 25.2% | 3,119 | 27.8% |
+
+Seed 4's extra 63,000 tile lengths are nearly all in nets longer than 20
+tiles. On seed 1, 86% of the wire length is in nets inside one unit, and
+nets with a single load carry 47% of it. The multipliers (80% of the
+device's) and block RAM (70%) of each unit are spread along their rows:
+on seed 1 analysis bank A's multipliers span columns 4 to 59, the
+covariance accumulator's 5 to 58 and the projection's 62 to 109, and
+the capture buffer's 43 block RAMs columns 4 to 118, 30 of them in the
+block RAM row 46, which is full (51 of 52 sites). The columns right of 80
+hold 54 multiplier sites against 58 multipliers of the centre and right
+units.
+
+The seeds differ most in the arrangement of the centre and right units:
+on seed 1 the first synthesis bank sits at the top right (rows 5 to 61),
+the solver in the middle (rows 25 to 68) and the projection at the bottom
+(rows 39 to 91); on seed 4 the projection sits in the middle (rows 18 to
+85), the solver at the bottom (rows 23 to 91) and the first synthesis bank
+spreads over rows 7 to 87.
+
+## Floorplans placed on the same netlist
+
+HPWL in tile lengths. Rows with a final figure ran to the end of
+placement; the others were stopped during the placer's refinement, and
+the figure is the last one nextpnr's placer logged (its own HPWL, which
+ends within 0.1% of this script's on the finished runs).
+
+| Floorplan | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| regions of d4cc844 (as released) | 617,694 | 629,372 | 650,704 | 680,892 |
+| left 0 to 88, centre 30 to 116, right 50 to 126 (wider) | 600,350 | 615,694 | 619,290 | 672,812 |
+| as released, without timing-driven placement (`--no-tmdriv`) | 610,565 | 665,948 | 765,823 | 644,878 |
+| as released, capture buffer in columns 36 to 126 | 672,571 | 663,265 | 635,599 | 665,547 |
+| as released, capture buffer out of rows 40 to 52 | 670,043 (stopped) | 677,904 (stopped) | 677,700 (stopped) | 686,511 |
+| wider, projection in rows 36 to 95 and solver in rows 16 to 80 | 611,701 (stopped) | 651,804 (stopped) | 643,674 (stopped) | 643,164 |
+| the same, first synthesis bank in rows 0 to 66, second in 8 to 80 | 658,047 (stopped) | 662,092 (stopped) | 666,483 (stopped) | 637,711 (stopped) |
+| one box per unit from seed 1's placement (2nd to 98th percentile and every block RAM and multiplier, 4 tiles of margin) | 660,524 (stopped) | legalisation not ended after 15 min, stopped | the same | the same |
+| as released, transmitter in columns 96 to 126, rows 24 to 95 | 660,760 (stopped) | 651,273 (stopped) | 690,249 (stopped) | 676,225 (stopped) |
+| wider, transmitter as above | 657,648 (stopped) | 692,715 (stopped) | 684,733 (stopped) | 717,990 (stopped) |
+
+Only the wider regions gave less wire on every seed: 2.8, 2.2, 4.8 and
+1.2% less, and a lower 90th percentile of block demand on three seeds
+and the same on seed 1. Their seed 4 still has more wire than seed 2 of
+the released regions, which did not route in 4.3 h, so the wider regions
+alone are not expected to bring every seed under the routing time of seed
+1; they are the floorplan of the next release run because no other
+floorplan placed did better on all four seeds. Every floorplan that
+confined a unit further gave more wire.
+
+The analytical (HeAP) placer was also started on the released regions:
+after about 30 minutes three seeds had not logged a first iteration and
+seed 4's legalised wire length was 967,276 at its twelfth iteration and
+721,155 in refinement, so it was stopped.
+
+Not done: routing any of these placements to the end (the routed result
+of the wider regions is the next release run), and a check that
+`congestion.py`'s estimate matches routed wire use tile by tile.
+`congestion.py` was seen to fail on a synthesized netlist without
+placement ("cells without a placement").
