@@ -98,3 +98,29 @@ of the wider regions is the next release run), and a check that
 `congestion.py`'s estimate matches routed wire use tile by tile.
 `congestion.py` was seen to fail on a synthesized netlist without
 placement ("cells without a placement").
+
+## Where the router spends its last hours
+
+Seed 2 of the released regions was placed and routed again to the end of
+the time available, with router1's debug output (`--debug-router`)
+streamed through a filter that counted, every two minutes, the arcs
+routed by net, the tiles of their sinks and the wires ripped up. The
+router's progress column counts the arcs left in its queue (the sixth
+release run's records call them overused wires, which they are not).
+The queue fell to 5,325 arcs after 7,033 s of routing and to 902 after
+7,970 s; from there each thousand arcs took 22 to 160 s against 2 to 12 s
+before, and 240 arcs were left after 8,836 s.
+
+Of the 10,669 arcs routed after the queue fell under about 1,000, 10.2%
+belonged to the device-wide constant-zero net (`$PACKER_GND_NET`, 2,454
+arcs from one driver) and 1.5% to the constant-one net, more than to any
+other net; then card B's receive reset (6.3%), the covariance
+accumulator's core reset copy (3.1%) and the projection's pass enable
+(2.9%). Their sinks lay mostly in the multiplier rows (rows 56 to 59
+and 32 to 35 lead), and among the wires ripped up most often are a
+multiplier's clock enable input (`X32/Y34/JCE1`) and the routing beside
+it. The constant nets reach 8 static control pins of each multiplier
+block (CE0, CE1, CLK1, RST0, SIGNEDA, SIGNEDB, SOURCEA and SOURCEB, 121
+to 126 blocks each), so about 990 arcs of two nets run from one site each
+into the three multiplier rows; the block RAMs have none (nextpnr sets
+their static pins in the configuration).
