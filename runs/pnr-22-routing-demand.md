@@ -124,3 +124,17 @@ block (CE0, CE1, CLK1, RST0, SIGNEDA, SIGNEDB, SOURCEA and SOURCEB, 121
 to 126 blocks each), so about 990 arcs of two nets run from one site each
 into the three multiplier rows; the block RAMs have none (nextpnr sets
 their static pins in the configuration).
+
+## Local constant drivers for the multipliers (7b08808), not kept
+
+7b08808 drove each multiplier block's eight static control pins from two
+LUTs of its own and CLK1 from the block's clock. Its release run (a clean
+clone, `make release`) was stopped after 47 minutes: on all four seeds
+the static placer's first strict legalisation, of the 342 block RAM,
+multiplier and other fixed-function cells, had not ended (it takes
+seconds with the shared constants). The two multipliers of a DSP block
+share their clock, clock-enable and reset pins, and with a pair of LUTs
+per multiplier no two multipliers had the same control nets, so no
+block could take two of them. The change was taken out again, so the
+multipliers still hang from the shared constant nets. Not tried yet in a
+routed run: local drivers for the pins that are not shared.
