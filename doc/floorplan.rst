@@ -85,10 +85,8 @@ Regions
 Use on the committed seed
 -------------------------
 
-The routed run is seed 1 of ``make release`` on a clean clone of 23ede0e
-(``runs/pnr-18-release-3.0-run4.md``), placed with the regions before the
-last widening (left 0 to 80, centre 36 to 110, right 56 to 126), so the
-site counts below are those of the narrower regions. ``scripts/floorplan_use.py``
+The routed run is seed 1 of ``make release`` on a clean clone of ed34a7c
+(``runs/pnr-23-release-3.0-run7.md``). ``scripts/floorplan_use.py``
 counts the cells of each region's own units against the sites the region
 holds:
 
@@ -101,28 +99,28 @@ holds:
      - DP16KD
      - MULT18X18D
    * - left
-     - 25,748 of 53,720
-     - 25,611 of 53,720
-     - 71 of 136
-     - 68 of 102
+     - 25,787 of 59,160
+     - 25,649 of 59,160
+     - 71 of 148
+     - 68 of 114
    * - centre
-     - 11,005 of 51,000
-     - 7,420 of 51,000
-     - 10 of 128
-     - 22 of 99
+     - 11,000 of 59,160
+     - 7,420 of 59,160
+     - 10 of 152
+     - 22 of 114
    * - right
-     - 8,208 of 46,920
-     - 10,031 of 46,920
-     - 22 of 112
-     - 36 of 84
+     - 8,210 of 51,000
+     - 10,031 of 51,000
+     - 22 of 124
+     - 36 of 93
    * - spi
-     - 66 of 2,640
+     - 72 of 2,640
      - 159 of 2,640
      - none
      - 0 of 14
    * - control
-     - 2,137 of 8,200
-     - 1,125 of 8,200
+     - 3,344 of 8,200
+     - 1,133 of 8,200
      - 0 of 18
      - 0 of 18
 
@@ -139,29 +137,29 @@ cell that sits there:
      - DP16KD
      - MULT18X18D
    * - left
-     - 65%
-     - 62%
-     - 75%
-     - 75%
+     - 64%
+     - 61%
+     - 72%
+     - 78%
    * - centre
-     - 66%
+     - 64%
      - 62%
-     - 77%
-     - 85%
+     - 71%
+     - 81%
    * - right
      - 62%
-     - 60%
-     - 75%
-     - 85%
+     - 61%
+     - 73%
+     - 82%
    * - spi
-     - 71%
-     - 57%
-     - none
-     - 29%
-   * - control
-     - 71%
      - 64%
-     - 72%
+     - 62%
+     - none
+     - 7%
+   * - control
+     - 68%
+     - 62%
+     - 39%
      - 28%
 
 The units without a region settled here:
@@ -174,24 +172,27 @@ The units without a region settled here:
      - Rows (median)
      - Block RAM
    * - capture buffer
-     - 4 to 121 (71)
-     - 16 to 70 (45)
+     - 6 to 120 (68)
+     - 15 to 73 (48)
      - 43
 
 The register file, with the training registers and error counters, had
-3,194 LUT4 on 8aa0de8. On 23ede0e 2,137 LUT4 carry its names, and 4,519
-LUT4 carry top-level names after flattening, so the split between the two
-moves from one netlist to the next. Without a region it spread from column 7 to 77 and down to row
+3,194 LUT4 on 8aa0de8. On 23ede0e 2,137 LUT4 carried its names and 4,519
+LUT4 top-level names after flattening, and on ed34a7c 3,344 and 3,287, so
+the split between the two moves from one netlist to the next. Without a region it spread from column 7 to 77 and down to row
 57 in release 3.0's first run (d61bd14, ``runs/pnr-11-release-3.0.md``),
 and its read word and range checks carried 6 to 8 ns of routing
 (``runs/pnr-12-delay-write.md``). In the control region it sits in columns
 39 to 79 and rows 2 to 28. On 4af51aa its read word, from an event
-counter through the read multiplexer into the acknowledge word, ends seed
+counter through the read multiplexer into the acknowledge word, ended seed
 1's worst core path at 0.759 ns of slack, 8.18 ns of it routing
-(``runs/pnr-21-release-3.0-run6.md``). The
-SPI port sits in columns 55 to 64 and rows 2 to 12.
+(``runs/pnr-21-release-3.0-run6.md``); on seed 1 of ed34a7c the same kind
+of path keeps 1.447 ns, behind card B's tap map read word (1.177 ns, 8.38
+ns of routing, ``runs/pnr-23-release-3.0-run7.md``). The SPI port sits in
+columns 44 to 63 and rows 3 to 17.
 
-Seven constrained cells sit just outside the control region. We take them
+On seed 1 of ed34a7c six constrained cells sit just outside their regions,
+three of the control region and three of the spi region. We take them
 to have been displaced by the placer's refinement, which checks the region
 only of the cell it moves (``runs/pnr-09-hold-skew.md``), but did not
 confirm it for these cells. On 8aa0de8 there were nineteen, sixteen of the
@@ -341,23 +342,26 @@ had just been merged:
    * - left region to column 88, centre 30 to 116, right from column 50,
        placed without routing on the netlist of 4af51aa
      - 2.8, 2.2, 4.8 and 1.2% less wire than the regions of d4cc844 on
-       seeds 1 to 4 (600,350 to 672,812 tile lengths)
-     - ``runs/pnr-22-routing-demand.md``
+       seeds 1 to 4 (600,350 to 672,812 tile lengths); routed on ed34a7c,
+       seeds 1 to 3 met every clock with 1.177, 1.339 and 0.871 ns of core
+       setup slack in 93 to 170 minutes of routing, seed 4 was unfinished
+       after 3.1 hours
+     - ``runs/pnr-22-routing-demand.md``, ``runs/pnr-23-release-3.0-run7.md``
 
 The regions otherwise stayed, and the failing paths were fixed in the RTL
 instead. Within a region the static placer spreads each unit over the
-whole area, as ``runs/pnr-03-endpoints.md`` found. On seed 1 of 23ede0e
-the two analysis banks still cover columns 2 to 80 and rows 10 to 93
-between them.
+whole area, as ``runs/pnr-03-endpoints.md`` found. On seed 1 of ed34a7c
+the two analysis banks cover columns 3 to 87 and rows 9 to 93 between
+them.
 
 Placement
 ---------
 
-The picture is seed 1 of 23ede0e. ``make pnr`` draws the same picture of
+The picture is seed 1 of ed34a7c. ``make pnr`` draws the same picture of
 every routed seed (``placement.png`` in the seed's folder).
 
-.. image:: ../runs/pnr-18-placement-seed1.png
-   :alt: Placement of 23ede0e, seed 1, one colour per unit
+.. image:: ../runs/pnr-23-placement-seed1.png
+   :alt: Placement of ed34a7c, seed 1, one colour per unit
 
 Column 0 is on the left and row 0 at the top, four pixels a tile
 (``scripts/placement_png.py``). The colours are: front end red, analysis

@@ -129,12 +129,16 @@ their static pins in the configuration).
 
 7b08808 drove each multiplier block's eight static control pins from two
 LUTs of its own and CLK1 from the block's clock. Its release run (a clean
-clone, `make release`) was stopped after 47 minutes: on all four seeds
+clone, `make release`) was stopped about 55 minutes after it started: on all four seeds
 the static placer's first strict legalisation, of the 342 block RAM,
 multiplier and other fixed-function cells, had not ended (it takes
-seconds with the shared constants). The two multipliers of a DSP block
-share their clock, clock-enable and reset pins, and with a pair of LUTs
-per multiplier no two multipliers had the same control nets, so no
-block could take two of them. The change was taken out again, so the
-multipliers still hang from the shared constant nets. Not tried yet in a
-routed run: local drivers for the pins that are not shared.
+seconds with the shared constants). The likely cause is that the two
+multipliers of a DSP block share their clock, clock-enable and reset
+pins: with a pair of LUTs per multiplier no two multipliers had the same
+control nets. A variant that drives only SIGNEDA/B and SOURCEA/B from the
+local LUTs and leaves CE0, CE1, CLK1 and RST0 on the constants was placed
+without routing on the same four seeds: it legalised and placed
+normally, with 619,663, 659,078, 611,618 and 648,407 tile lengths of
+HPWL (the wider regions without it: 600,350, 615,694, 619,290 and
+672,812). It was not routed. The change was taken out again, so the
+multipliers still hang from the shared constant nets.
