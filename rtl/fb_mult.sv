@@ -16,6 +16,17 @@ module fb_mult #(
   logic [17:0] a_wide, b_wide;
   logic [35:0] product;
 
+  // SIGNEDA/B and SOURCEA/B are per-multiplier pins; each block drives them
+  // from two LUTs of its own, placed beside it, instead of from nextpnr's two
+  // device-wide constant nets, whose routing into the multiplier rows is what
+  // the router spends its longest passes on. CE, CLK and RST are shared by
+  // the two multipliers of a DSP slice, so they stay on nets common to all
+  // blocks: CE0, CE1 and RST0 on the constants, CLK1 on the block's clock,
+  // which none of its registers selects.
+  (* keep *) logic tie_low, tie_high;
+  (* keep *) LUT4 #(.INIT(16'h0000)) tie_low_lut  (.A(1'b0), .B(1'b0), .C(1'b0), .D(1'b0), .Z(tie_low));
+  (* keep *) LUT4 #(.INIT(16'hFFFF)) tie_high_lut (.A(1'b0), .B(1'b0), .C(1'b0), .D(1'b0), .Z(tie_high));
+
   assign a_wide = 18'(a);
   assign b_wide = 18'(b);
   assign p      = product[A_WIDTH+B_WIDTH-1:0];
@@ -33,8 +44,8 @@ module fb_mult #(
     .B5(b_wide[5]), .B4(b_wide[4]), .B3(b_wide[3]), .B2(b_wide[2]), .B1(b_wide[1]), .B0(b_wide[0]),
     .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0), .C11(1'b0), .C10(1'b0), .C9(1'b0),
     .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
-    .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
-    .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
+    .SIGNEDA(tie_high), .SIGNEDB(tie_high), .SOURCEA(tie_low), .SOURCEB(tie_low),
+    .CLK0(clk), .CLK1(clk), .CLK2(1'b0), .CLK3(1'b0),
     .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
     .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
     .P35(product[35]), .P34(product[34]), .P33(product[33]), .P32(product[32]), .P31(product[31]), .P30(product[30]),

@@ -109,6 +109,15 @@ module TRELLIS_FF #(
 endmodule
 
 (* blackbox *)
+module LUT4 #(
+    parameter [15:0] INIT = 16'h0000
+) (
+    input  A, B, C, D,
+    output Z
+);
+endmodule
+
+(* blackbox *)
 module DELAYF #(
     parameter DEL_MODE = "USER_DEFINED",
     parameter DEL_VALUE = 0

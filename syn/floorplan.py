@@ -1,4 +1,5 @@
-# Floorplan regions for nextpnr-ecp5, applied with --pre-place.
+# Floorplan regions for nextpnr-ecp5, applied with --pre-place, and the
+# constant feed-ins of carry chains (end of file).
 # Left half: receive, analysis, first corner turn, detector, covariance.
 # Centre: projection and eigen solver. Right half: second corner turn,
 # synthesis and transmit, next to bank 3. The SPI port sits beside its pins
@@ -62,3 +63,29 @@ for cell_name, cell in ctx.cells:
 # a renamed net would silently leave its cells free
 if held != set(NETS):
     raise RuntimeError("floorplan: no top-level cell for net " + ", ".join(sorted(set(NETS) - held)))
+
+# A carry chain whose carry-in is the constant 0 starts with a feed-in cell
+# that nextpnr's packer adds ($nextpnr_CCU2C_*), whose first half passes its
+# A input, tied to the device-wide constant-zero net, into the carry. In the
+# CCU2C the carry-out of a half is CIN where its LUT4 is 1 and its LUT2 (the
+# low four INIT bits) where it is 0; with every INIT bit 0 both are 0 for
+# any input, so the carry-out is 0 as before and A needs no route. This takes
+# several hundred sinks off the constant-zero net, which spans the whole die.
+# A carry-in of 1 keeps its route: which level an unrouted LUT input reads
+# is not modelled, and no INIT gives a carry of 1 for both levels.
+ZERO_INIT = "0" * 16
+fed = 0
+for cell_name, cell in ctx.cells:
+    if (cell.type == "TRELLIS_COMB" and cell_name.startswith("$nextpnr_CCU2C")
+            and cell_name.endswith("$CCU2_COMB0")):
+        a = cell.ports["A"].net
+        if a is not None and a.name == "$PACKER_GND_NET":
+            if any(cell.ports[p].net is not None for p in ("B", "C", "D", "FCI")):
+                raise RuntimeError("floorplan: carry feed-in " + cell_name + " has more inputs than A")
+            ctx.disconnectPort(cell_name, "A")
+            cell.setParam("INITVAL", ZERO_INIT)
+            fed += 1
+print("floorplan: %d carry feed-ins of constant 0 set to INIT 0, input A freed" % fed)
+# the packer names these cells itself; none found means its naming changed
+if fed == 0:
+    raise RuntimeError("floorplan: no carry feed-in on the constant-zero net found")
