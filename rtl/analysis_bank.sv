@@ -207,14 +207,14 @@ module analysis_bank
   );
 
   // transform
-  logic        fft_valid;
+  logic        fft_valid, fft_first;
   logic [3:0]  fft_pair;
   logic [35:0] fft_lo, fft_hi;
 
   fft32 #(.HALVING(ANALYSIS_HALVING)) transform (
     .clk, .rst,
     .in_valid(pass_read), .in_lo(pass_lo), .in_hi(pass_hi),
-    .out_valid(fft_valid), .out_pair(fft_pair), .out_lo(fft_lo), .out_hi(fft_hi)
+    .out_valid(fft_valid), .out_first(fft_first), .out_pair(fft_pair), .out_lo(fft_lo), .out_hi(fft_hi)
   );
 
   // Transform n of a hop is antenna {n[0], n[2:1]}, so the lanes take turns and each
@@ -229,7 +229,9 @@ module analysis_bank
   always_ff @(posedge clk) begin
     if (rst) out_count <= '0;
     else if (fft_valid && fft_pair == 4'd15) out_count <= out_count + 3'd1;
-    if (fft_valid && fft_pair == 4'd0 && out_count == 3'd0) begin
+    // fft_first is fft_valid with fft_pair 0 from one register, so the enable of these 48
+    // registers, which sit beside the units that read them, is one LUT from registers
+    if (fft_first && out_count == 3'd0) begin
       out_hop  <= last_hop;
       out_mask <= last_mask;
     end
@@ -259,7 +261,7 @@ module analysis_bank
       if (rst) begin
         draining       <= 1'b0;
         drain_position <= '0;
-      end else if (fft_valid && fft_pair == 4'd0 && out_count[0] == 1'(lane)) begin
+      end else if (fft_first && out_count[0] == 1'(lane)) begin
         draining       <= 1'b1;
         drain_position <= '0;
         drain_antenna  <= out_antenna;

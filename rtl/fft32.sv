@@ -3,7 +3,8 @@
 // 15, on 16 consecutive clocks, and a delay commutator between stages pairs the outputs for
 // the next span, so transforms can follow back to back or with any gap. Output pair k
 // carries X[bitrev4(k)] in out_lo and X[bitrev4(k) + 16] in out_hi, 32 clocks after input
-// pair k.
+// pair k. out_first is out_valid with out_pair 0, from a register of its own, so that a
+// user's per-transform enable needs no decode of out_pair.
 module fft32
   import nuller_pkg::*;
 #(
@@ -15,6 +16,7 @@ module fft32
   input  logic [35:0] in_lo,
   input  logic [35:0] in_hi,
   output logic        out_valid,
+  output logic        out_first,
   output logic [3:0]  out_pair,
   output logic [35:0] out_lo,
   output logic [35:0] out_hi
@@ -84,8 +86,13 @@ module fft32
 
   // the last stage pairs neighbours, so only its sum waits for the product
   always_ff @(posedge clk) begin
-    if (rst) out_valid <= 1'b0;
-    else     out_valid <= stage_valid[4];
+    if (rst) begin
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+    end else begin
+      out_valid <= stage_valid[4];
+      out_first <= stage_valid[4] && stage_index[4] == 4'd0;
+    end
     out_pair <= stage_index[4];
     out_lo   <= stage_a[4];
   end

@@ -46,7 +46,7 @@ module synthesis_bank
 
   // transform, fed two clocks after each read
   logic [1:0]  data_valid;
-  logic        fft_valid;
+  logic        fft_valid, fft_first;
   logic [3:0]  fft_pair;
   logic [35:0] fft_lo, fft_hi;
 
@@ -58,7 +58,7 @@ module synthesis_bank
   fft32 #(.HALVING(SYNTHESIS_HALVING)) transform (
     .clk, .rst,
     .in_valid(data_valid[1]), .in_lo(rd_data[35:0]), .in_hi(rd_data[71:36]),
-    .out_valid(fft_valid), .out_pair(fft_pair), .out_lo(fft_lo), .out_hi(fft_hi)
+    .out_valid(fft_valid), .out_first(fft_first), .out_pair(fft_pair), .out_lo(fft_lo), .out_hi(fft_hi)
   );
 
   function automatic logic [3:0] bitrev4(input logic [3:0] k);
@@ -86,7 +86,8 @@ module synthesis_bank
       write_valid <= fft_valid;
       z_done      <= fft_valid && fft_pair == 4'd15 && write_antenna == 3'd7;
     end
-    if (fft_valid && fft_pair == 4'd0 && write_antenna == 3'd0) begin
+    // fft_first is fft_valid with fft_pair 0 from one register
+    if (fft_first && write_antenna == 3'd0) begin
       write_hop   <= read_hop;
       write_row9  <= read_hop == 32'd0 || write_row9 == 5'd24 ? 5'd0 : write_row9 + 5'd3;
       write_row10 <= read_hop == 32'd0 || write_row10 == 5'd27 ? 5'd0 : write_row10 + 5'd3;

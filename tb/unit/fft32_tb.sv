@@ -11,7 +11,7 @@ module fft32_tb #(
 
   logic        in_valid;
   logic [35:0] in_lo, in_hi;
-  logic        out_valid;
+  logic        out_valid, out_first;
   logic [3:0]  out_pair;
   logic [35:0] out_lo, out_hi;
 
