@@ -81,9 +81,17 @@ module fft32_tb #(
   int errors = 0;
   int pairs_seen = 0;
   int first_in = -1, first_out = -1, cycle = 0;
+  int firsts_seen = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (!rst) begin
+      if (out_first !== (out_valid && out_pair == 4'd0)) begin
+        errors++;
+        if (errors < 20) $error("cycle %0d: out_first %b with out_valid %b, pair %0d", cycle, out_first, out_valid, out_pair);
+      end
+      if (out_first) firsts_seen++;
+    end
     if (in_valid && first_in < 0) first_in <= cycle;
     if (out_valid) begin
       int base, band;
@@ -126,6 +134,8 @@ module fft32_tb #(
     join_any
     repeat (20) @(posedge clk);
     if (out_valid) $fatal(1, "output after the last transform");
+    if (firsts_seen != transforms_done)
+      $fatal(1, "FAIL: out_first on %0d clocks for %0d transforms", firsts_seen, transforms_done);
     if (errors != 0) $fatal(1, "FAIL: %0d mismatches", errors);
     $display("PASS fft32 HALVING=%b: %0d transforms bit exact, latency %0d clocks", 5'(HALVING), transforms_done, first_out - first_in);
     $finish;
