@@ -362,29 +362,35 @@ two constant nets reach every part of the die. On ed34a7c they had 2,332
 routed sinks, and with router1's debug output on seed 2 of 4af51aa the
 constant-zero net led the arcs rerouted in the last hours of routing, its
 sinks in the multiplier rows (``runs/pnr-22-routing-demand.md``). Two
-measures take 1,019 of those sinks off them:
+measures leave 1,439 on seed 2 of 6c8b850:
 
 - Each multiplier block of ``fb_mult`` drives SIGNEDA/B and SOURCEA/B from
   two LUTs of its own (``tie_high_lut``, ``tie_low_lut``), which the placer
-  puts beside it, and CLK1 from its own clock (none of its registers
-  selects CLK1). CE0, CE1 and RST0 stay on the constant nets: the two
-  multipliers of a DSP slice share them, and with a pair of LUTs per block
-  no two blocks had the same nets on them, so the static placer's
-  legalisation did not end on any seed (7b08808).
+  puts beside it. That takes 472 sinks off. CE0, CE1 and RST0 stay on the
+  constant nets, because the two multipliers of a DSP slice share them.
+  With a pair of LUTs per block for those pins too, no two blocks had the
+  same nets on them and the static placer's legalisation did not end on
+  any seed (7b08808). CLK1 is tied to the block's clock, which none of its
+  registers selects, but nextpnr then routes CLK2 from the constant-zero
+  net instead, so that gains nothing.
 - A carry chain whose carry-in is the constant 0 starts with a feed-in
   cell that nextpnr's packer adds, whose first half passes its A input,
   tied to the constant-zero net, into the carry. The floorplan script sets
-  the INIT of those 429 halves to 0 and frees A: in the CCU2C the carry-out
-  of a half is the carry-in where its LUT4 is 1 and its LUT2 (the low four
-  INIT bits) where it is 0, so with every bit 0 the carry-out is 0 for any
-  input, as it was with A at 0. The 255 feed-ins of a carry-in of 1 keep
-  their route, since no INIT gives a carry of 1 whichever level an
-  unrouted input reads. The script fails the run if it finds no such
-  feed-in, so a change of the packer's naming cannot leave them unseen.
+  the INIT of those 429 halves to 0 and frees A. In the CCU2C the
+  carry-out of a half is the carry-in where its LUT4 is 1 and its LUT2
+  (the low four INIT bits) where it is 0, so with every bit 0 the
+  carry-out is 0 for any input, as it was with A at 0. The 255 feed-ins
+  of a carry-in of 1 keep their route, since no INIT gives a carry of 1
+  whichever level an unrouted input reads. The script fails the run if it
+  finds no such feed-in, so a change of the packer's naming cannot leave
+  them unseen.
 
-What is left on the constant nets is the multipliers' CE0, CE1 and RST0,
-the unused address inputs of the LUT RAMs, the feed-ins of a carry-in of
-1 and a few flip-flop and clock-cell pins.
+What is left on the constant nets is the multipliers' CE0, CE1, RST0 and
+CLK2 (124 each), the unused address inputs of the LUT RAMs (505), the
+feed-ins of a carry-in of 1 and a few flip-flop and clock-cell pins. The
+effect on routing is in ``runs/release-3.0-run10.md``: seed 4, with about
+as much wire as ed34a7c's seed 4, routed in 117 minutes instead of
+staying unfinished after 3.1 hours.
 
 Placement
 ---------
