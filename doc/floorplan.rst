@@ -347,6 +347,18 @@ had just been merged:
        setup slack in 93 to 170 minutes of routing, seed 4 was unfinished
        after 3.1 hours
      - ``runs/pnr-22-routing-demand.md``, ``runs/pnr-23-release-3.0-run7.md``
+   * - the same regions with fewer constant-net sinks, on 6c8b850
+     - seed 4 routed in 117 minutes with about the wire of ed34a7c's
+       unfinished seed 4, but missed the core clock by 0.274 ns on the
+       first analysis bank's hop enable; seed 2 met every clock with
+       1.625 ns of core setup slack
+     - ``runs/pnr-24-release-3.0-run10.md``
+   * - the same with the filter banks' per-hop enables from a registered
+       first-pair flag, on 3e8bf8f
+     - seeds 1 and 4 met every clock with 0.775 and 1.571 ns of core
+       setup slack in 94 and 64 minutes of routing, seeds 2 and 3 (the
+       most wire) unfinished when stopped
+     - ``runs/pnr-25-release-3.0-run11.md``
 
 The regions otherwise stayed, and the failing paths were fixed in the RTL
 instead. Within a region the static placer spreads each unit over the

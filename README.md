@@ -115,27 +115,29 @@ inputs is unchanged.
 
 ## Release 3.0
 
-Release 3.0 is ed34a7c. Against release 2.0 it adds trainable front-end
+Release 3.0 is 3e8bf8f. Against release 2.0 it adds trainable front-end
 links (below), a receive lock that two marker errors with no good marker
 between them drop (so a stream moved by whole samples cannot stay locked
 out of step), a link restart when a card's clock comes back from a pause
 shorter than the loss time, a core reset that issues none of the other
 commands of its COMMAND write, and the covariance FIFO's Gray write
-pointer bounded by the core period. ed34a7c has the RTL of 4af51aa with
-wider floorplan regions. Its release run, the seventh of 3.0, `make
-release` on a clean clone with an empty `build/`
-(`runs/release-3.0-run7.md`, `runs/pnr-23-release-3.0-run7.md`), passes
-every check outside the routed runs. Seeds 1, 2 and 3 meet every clock
-with 1.177, 1.339 and 0.871 ns of core setup slack; seed 4 still had 33,273 arcs in the
-router's queue when it was stopped after 3.1 h of routing.
-The release's timing target, every clock and 0.5 ns of core slack on all
-four seeds, is therefore not shown (known issue 2). The six earlier
-release runs of 3.0 are recorded in `runs/release-3.0.md` and
-`runs/release-3.0-run2.md` to `-run6.md`, each naming its routed-run
-record; an eighth, of 7b08808, was stopped in placement and is described
-at the end of `runs/release-3.0-run7.md`. The later commits (7b08808,
-whose change 1fddea0 took out again, and 1fddea0 itself) leave the RTL
-of ed34a7c unchanged and hold run records, documents and this README.
+pointer bounded by the core period. For layout it has wider floorplan
+regions (ed34a7c), fewer sinks on nextpnr's device-wide constant nets
+(6c8b850, floorplan document, Constant nets) and a registered first-pair
+flag from each transform for the filter banks' per-hop enables
+(3e8bf8f). Its release run, the eleventh of 3.0, `make release` on a
+clean clone with an empty `build/` (`runs/release-3.0-run11.md`,
+`runs/pnr-25-release-3.0-run11.md`), passes every check outside the
+routed runs. Seeds 1 and 4 meet every clock with 0.775 and 1.571 ns of
+core setup slack after 94 and 64 minutes of routing; seeds 2 and 3 were
+still routing when they were stopped for landing. The release's timing
+target, every clock and 0.5 ns of core slack on all four seeds, is
+therefore not shown (known issue 2). The ten earlier release runs of 3.0
+are recorded in `runs/release-3.0.md` and `runs/release-3.0-run2.md` to
+`-run10.md`, each naming its routed-run record (the eighth and ninth
+inside the seventh's and tenth's). The later commit 0430c12 adds the
+transform testbench's check of the first-pair flag, and the commits after
+it hold run records, documents and this README.
 
 Since release 2.0 both front-end links are trainable and testable on the
 boards. Every data and frame input has a DELAYF loaded with release 2.0's
@@ -164,59 +166,62 @@ The management processor trains a card in five steps:
 | 4 | For an error-rate test, clear PRBS_ERR, wait, and read PRBS_ERR. |
 | 5 | Switch the card back to normal data, then write LINK_TRAIN with the card's pattern-off bit. The link relocks within 1 ms at the same latency. |
 
-Met at release 3.0 (seventh run, ed34a7c): every check of release 2.0 and
-the training tests, bit exact with the model (57 top-level tests in CI and
-all 80 in the coverage build, 18 unit testbenches, the full-length run
-with both cards trained first), 97.4% line coverage of the RTL by the
+Met at release 3.0 (eleventh run, 3e8bf8f): every check of release 2.0
+and the training tests, bit exact with the model (57 top-level tests in
+CI and all 80 in the coverage build, 18 unit testbenches, the full-length
+run with both cards trained first), 97.4% line coverage of the RTL by the
 top-level testbench, the netlist smoke test, the four-state run, every
 planted fault caught (17), the performance figures of release 2.0
-unchanged, and on the seeds routed (seeds 1 to 3) every clock met with at
-least 0.871 ns of core setup slack and every crossing bit within its
+unchanged, and on the seeds routed (seeds 1 and 4) every clock met with
+at least 0.775 ns of core setup slack and every crossing bit within its
 bound.
 
-Open: the routed run of seed 4 of ed34a7c, which did not finish within
-the run, so the release's timing target is not shown. The
-45 dB reconstruction bar is missed on the two neighbours of a flagged band
-(31.3 dB). Hold against the clock network's skew is still not
-judged, the I/O budgets rest on marked assumptions, the trained sample
-point is off centre at tap steps far from the nominal 25 ps, thirteen RTL
-lines are missed by the top-level tests and not waived, a seed takes
-one and a half to more than three hours to route, and CI takes about 30
-minutes against the 20 aimed at. The known issues give each.
+Open: the routed runs of seeds 2 and 3 of 3e8bf8f, which did not finish
+within the run, so the release's timing target is not shown. The 45 dB
+reconstruction bar is missed on the two neighbours of a flagged band
+(31.3 dB). Hold against the clock network's skew is still not judged,
+the I/O budgets rest on marked assumptions, the trained sample point is
+off centre at tap steps far from the nominal 25 ps, thirteen RTL lines
+are missed by the top-level tests and not waived, a seed takes one to
+more than three hours to route, and CI takes about 30 minutes against
+the 20 aimed at. The known issues give each.
 
 ## Status
 
 Figures come from the run and commit named beside them. "Release run" is
-the seventh `make release` of 3.0, on ed34a7c (`runs/release-3.0-run7.md`,
-`runs/pnr-23-release-3.0-run7.md`), of which seeds 1 to 3 routed in time;
-the sixth, on 4af51aa, is in `runs/release-3.0-run6.md` and
+the eleventh `make release` of 3.0, on 3e8bf8f (`runs/release-3.0-run11.md`,
+`runs/pnr-25-release-3.0-run11.md`), of which seeds 1 and 4 routed in time;
+the tenth, on 6c8b850, is in `runs/release-3.0-run10.md` and
+`runs/pnr-24-release-3.0-run10.md`, the seventh, on ed34a7c, in
+`runs/release-3.0-run7.md` and `runs/pnr-23-release-3.0-run7.md`, the
+sixth, on 4af51aa, is in `runs/release-3.0-run6.md` and
 `runs/pnr-21-release-3.0-run6.md`, the fifth, on b6921ff, is in `runs/release-3.0-run5.md` and
 `runs/pnr-20-release-3.0-run5.md`, the fourth, on 23ede0e, in
 `runs/release-3.0-run4.md` and `runs/pnr-18-release-3.0-run4.md`, and the
 first three, on d61bd14, d4cc844 and 8aa0de8, in `runs/release-3.0.md`,
 `runs/release-3.0-run2.md`, `runs/release-3.0-run3.md` and their
 routed-run records. Figures outside the routed runs are the same in all
-seven unless given beside them. Where a figure changed since release 2.0
+of them unless given beside them. Where a figure changed since release 2.0
 (70437b3, `runs/release-2.0.md`), the release 2.0 figure follows it as
 "2.0:".
 
 | Target | Bar | Figure | Met | Run, commit |
 |---|---|---|---|---|
-| Every clock on the LFE5U-85F | 92.16 MHz core, every clock met on the committed seed and at least one other, all four reported, no allow-fail option | ed34a7c: seeds 1 (the committed seed), 2 and 3 met, core 103.38, 105.14 and 100.21 MHz, eigen at least 4.125 ns of slack against 61.44 MHz, receive clocks at least 0.465 ns (card B, seed 2), SPI met; seed 4 not finished when the run was stopped. 4af51aa: seed 1 met (core 99.10 MHz), seeds 2 to 4 not finished. b6921ff: seeds 3 and 4 met (96.51, 106.91 MHz), seeds 1 and 2 not finished. 23ede0e: all four met, core 102.50, 104.36, 106.17 and 103.59 MHz (2.0: 108.10, 102.46, 105.85, 107.23 MHz) | not shown for ed34a7c, known issue 2 | release run, ed34a7c; sixth, 4af51aa; fifth, b6921ff; fourth, 23ede0e |
-| Core setup margin | 0.5 ns or more on every seed | ed34a7c: 1.177, 1.339 and 0.871 ns on seeds 1 to 3 (card B's tap map read word, the detector's window count into the eigen crossing, the first analysis bank's hop output enable), seed 4 not finished. 4af51aa: 0.759 ns on seed 1 (the register file's read word), seeds 2 to 4 not finished. b6921ff: 0.488 ns on seed 3 (the register file's write check, shortened in 4af51aa) and 1.496 ns on seed 4. 23ede0e: 1.094, 1.268, 1.431 and 1.197 ns (2.0: 1.599, 1.090, 1.403, 1.524 ns) | not shown for ed34a7c, known issue 2 | release run, ed34a7c; sixth, 4af51aa; fifth, b6921ff; fourth, 23ede0e |
-| Hold, nextpnr | no violation | none on seeds 1 to 3 of ed34a7c, with the global clocks taken as skew free (4af51aa: none on seed 1; b6921ff: none on seeds 3 and 4; 23ede0e: none on all four) | yes on the seeds routed | release run, ed34a7c |
-| Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated on `clk_core` 0.228, 0.363 and 0.363 ns on seeds 1 to 3 of ed34a7c (4af51aa: 0.228 ns on seed 1; b6921ff: 0.228 ns on seeds 3 and 4; 23ede0e: 0.228 ns on all four), 0.394 ns on every other clock | not judged | release run, ed34a7c |
-| Clock crossings | every bit synchronized and bounded in the routed delays | 2,856 bits in 48 crossings (b6921ff: 2,844; 23ede0e: 2,843; 2.0: 1,780 in 29), against the table whose Gray buses are bounded by the shorter of their two periods, every bit at its synchronizer or bundled register and within its bound on seeds 1 to 3 of ed34a7c (tightest margins 6.92, 7.41 and 8.44 ns); 4af51aa on seed 1 (7.40 ns); b6921ff on seeds 3 and 4 (8.48 and 7.73 ns) | yes on the seeds routed | release run, ed34a7c |
+| Every clock on the LFE5U-85F | 92.16 MHz core, every clock met on the committed seed and at least one other, all four reported, no allow-fail option | 3e8bf8f: seeds 1 (the committed seed) and 4 met, core 99.26 and 107.77 MHz, eigen at least 3.285 ns of slack against 61.44 MHz, receive clocks at least 1.674 ns, SPI met; seeds 2 and 3 not finished when the run was stopped. 6c8b850: seed 2 met (108.40 MHz), seed 4 failed (89.90 MHz), seeds 1 and 3 stopped. ed34a7c: seeds 1 to 3 met, core 103.38, 105.14 and 100.21 MHz, seed 4 not finished. 23ede0e: all four met, core 102.50, 104.36, 106.17 and 103.59 MHz (2.0: 108.10, 102.46, 105.85, 107.23 MHz) | not shown for 3e8bf8f, known issue 2 | release run, 3e8bf8f; tenth, 6c8b850; seventh, ed34a7c; fourth, 23ede0e |
+| Core setup margin | 0.5 ns or more on every seed | 3e8bf8f: 0.775 and 1.571 ns on seeds 1 and 4 (the register file's read word on both), seeds 2 and 3 not finished. 6c8b850: 1.625 ns on seed 2, -0.274 ns on seed 4 (the first analysis bank's hop enable, registered in 3e8bf8f). ed34a7c: 1.177, 1.339 and 0.871 ns on seeds 1 to 3, seed 4 not finished. 23ede0e: 1.094, 1.268, 1.431 and 1.197 ns (2.0: 1.599, 1.090, 1.403, 1.524 ns) | not shown for 3e8bf8f, known issue 2 | release run, 3e8bf8f; tenth, 6c8b850; seventh, ed34a7c; fourth, 23ede0e |
+| Hold, nextpnr | no violation | none on seeds 1 and 4 of 3e8bf8f, with the global clocks taken as skew free (6c8b850: none on seeds 2 and 4; ed34a7c: none on seeds 1 to 3; 23ede0e: none on all four) | yes on the seeds routed | release run, 3e8bf8f |
+| Hold with the clock network's skew | met on every clock with the data sheet's skew | not judged: no grade-7 skew figure at hand. Largest skew tolerated on `clk_core` 0.228 ns on seeds 1 and 4 of 3e8bf8f, `clk_eigen` 0.394 and 0.228 ns, 0.394 ns on every other clock (ed34a7c: `clk_core` 0.228, 0.363 and 0.363 ns on seeds 1 to 3; 23ede0e: 0.228 ns on all four) | not judged | release run, 3e8bf8f |
+| Clock crossings | every bit synchronized and bounded in the routed delays | 2,857 bits in 48 crossings (ed34a7c: 2,856; 23ede0e: 2,843; 2.0: 1,780 in 29), against the table whose Gray buses are bounded by the shorter of their two periods, every bit at its synchronizer or bundled register and within its bound on seeds 1 and 4 of 3e8bf8f (tightest margins 8.12 and 8.45 ns); 6c8b850 on seeds 2 and 4 (7.55 and 8.96 ns); ed34a7c on seeds 1 to 3 (6.92, 7.41 and 8.44 ns) | yes on the seeds routed | release run, 3e8bf8f |
 | External interfaces | a timing budget for each, assumed figures marked | receive and transmit links (the receive link untrained and trained), SPI port, reference clock, reset, trigger and interrupt pins | yes, on marked assumptions | `doc/link_io.rst`, `doc/io_timing.rst` |
 | Every unit alone, out of context | about 123 MHz (eigen solver about 82 MHz) | every unit meets on seeds 1 to 3; the receive link with its trainer 146.5, 144.1 and 142.4 MHz | yes | `runs/ooc-*.md`; `runs/ooc-link-trainer.md`, 717fda3 |
-| Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,399.225 to 2,399.700 core clocks at the pins in the full-length run, unchanged across its relock (2,399.4549 and 2,399.3130 core clocks with the wander taken out on the two cards, before and after; 2.0: 2,400.4540 and 2,400.3120, see known issue 31) | yes | release run `make long`, ed34a7c |
-| RTL bit exact with the model | every output sample | 57 top-level tests bit exact at the pins in CI (23ede0e: 53; 2.0: 43) and all 80 in the coverage build (23ede0e: 77; 2.0: 52), 18 unit testbenches (2.0: 14), 61,417 words of the full-length run | yes | release run, ed34a7c |
-| Full-length run at the stated rates | 7.68 MS/s per antenna, 368.64 Mb/s per pair, 5.7 covariance updates a core clock | both cards trained with every pair skewed, then eight 1 ms windows bit exact; card rates within the wander's allowance, baseband rates within 0.01 ppm of the reference, 5.6667 updates a clock with eight slots against 5.6667 needed, no buffer over- or underflow | yes | release run `make long`, ed34a7c |
-| Relock after a clock loss | within 1 ms, same latency | card valid 9.46 us after its clock returned, on the committed delays, latency unchanged | yes | release run `make long`, ed34a7c |
-| Link training | every pair's kept point within the decision rule's bound of the eye centre, lags right, card back at the same latency and bit exact | met in `train_skew` (25 ps) and on card B, in `train_skew_step12` and `_step35`, and on all ten pairs of the full-length run (in the full-length run at 25 ps every kept tap is at most 0.71 taps from its eye centre on card A and 1.00 on card B, against bounds of 1.10 and 1.43 taps) | yes | release run `make coverage` and `make long`, ed34a7c |
-| Scan time | well under 1 ms | 394 us from the start write to busy clearing on card A (polled about once a microsecond); card B, read only after card A's results, clears within 433 us; the specification's worst case is 400.1 us | yes | release run `make long`, ed34a7c |
-| Untrained link | as release 2.0 | load values 11 and 29 reproduce release 2.0's words at the pins on every existing test; a skew the load values cannot capture gives errors untrained and is recovered by training (`train_untrained_fails`) | yes | release run, ed34a7c |
-| DR-20 to DR-24 | a test each | `train_error_rate`, `train_narrow_eye`, `train_frame_fail`, `train_skew*`, `train_abort`, `train_refused`, `train_repeat`, `train_switch_order`, the unit testbench of the decision | yes | release run, ed34a7c |
+| Pin-to-pin latency | under 30 us, equal on all antennas, unchanged by relocks | 200 samples, 26.04 us; 2,399.225 to 2,399.700 core clocks at the pins in the full-length run, unchanged across its relock (2,399.4549 and 2,399.3130 core clocks with the wander taken out on the two cards, before and after; 2.0: 2,400.4540 and 2,400.3120, see known issue 31) | yes | release run `make long`, 3e8bf8f |
+| RTL bit exact with the model | every output sample | 57 top-level tests bit exact at the pins in CI (23ede0e: 53; 2.0: 43) and all 80 in the coverage build (23ede0e: 77; 2.0: 52), 18 unit testbenches (2.0: 14), 61,417 words of the full-length run | yes | release run, 3e8bf8f |
+| Full-length run at the stated rates | 7.68 MS/s per antenna, 368.64 Mb/s per pair, 5.7 covariance updates a core clock | both cards trained with every pair skewed, then eight 1 ms windows bit exact; card rates within the wander's allowance, baseband rates within 0.01 ppm of the reference, 5.6667 updates a clock with eight slots against 5.6667 needed, no buffer over- or underflow | yes | release run `make long`, 3e8bf8f |
+| Relock after a clock loss | within 1 ms, same latency | card valid 9.46 us after its clock returned, on the committed delays, latency unchanged | yes | release run `make long`, 3e8bf8f |
+| Link training | every pair's kept point within the decision rule's bound of the eye centre, lags right, card back at the same latency and bit exact | met in `train_skew` (25 ps) and on card B, in `train_skew_step12` and `_step35`, and on all ten pairs of the full-length run (in the full-length run at 25 ps every kept tap is at most 0.71 taps from its eye centre on card A and 1.00 on card B, against bounds of 1.10 and 1.43 taps) | yes | release run `make coverage` and `make long`, 3e8bf8f |
+| Scan time | well under 1 ms | 394 us from the start write to busy clearing on card A (polled about once a microsecond); card B, read only after card A's results, clears within 433 us; the specification's worst case is 400.1 us | yes | release run `make long`, 3e8bf8f |
+| Untrained link | as release 2.0 | load values 11 and 29 reproduce release 2.0's words at the pins on every existing test; a skew the load values cannot capture gives errors untrained and is recovered by training (`train_untrained_fails`) | yes | release run, 3e8bf8f |
+| DR-20 to DR-24 | a test each | `train_error_rate`, `train_narrow_eye`, `train_frame_fail`, `train_skew*`, `train_abort`, `train_refused`, `train_repeat`, `train_switch_order`, the unit testbench of the decision | yes | release run, 3e8bf8f |
 | Receive budget after training | margin each side | 0.805 ns at the nominal 25 ps step, 0.143 ns at 12.5 ps, 0.269 ns at 35 ps (0.801 ns with a whole eye), against 0.626 ns with the fixed taps | see known issue 27 | `doc/link_io.rst`, trained budget |
 | Reconstruction error, no band flagged | 45 dB below the signal, noise at -26 dBFS | 89.2 dB | yes | `make perf`, release run and 1001a80 |
 | Reconstruction error, unflagged bands not next to a flagged band | 45 dB, noise at -26 dBFS | 49.3 dB worst: 50.6 dB two bands away, 49.3 dB three or more away | yes | `make perf`, release run and 1001a80 |
@@ -231,12 +236,12 @@ seven unless given beside them. Where a figure changed since release 2.0
 | Card loss and return with an interferer | 25 dB on the remaining antennas, invalid antennas zero | 44.8 dB worst block mid-window, 46.0 dB at window boundaries, lost card all zero | yes | `make perf` and top-level `card_loss`, `forgetting_card_loss`, release run |
 | Direction change in a band that stays flagged | reported (no bar) | same slot, no fresh start; new direction 11.1, 21.0 and 29.9 dB in windows `k + 2` to `k + 4`, nulled to 25 dB from `k + 4` | - | `make perf` and top-level `forgetting_slot_keep`, release run |
 | Freed slot taken by another band | nulled from its first hand-over (DR-5) | starts fresh, 45.4 dB in window 5, two windows after the assignment | yes | `make perf` and top-level `forgetting_reassign`, release run |
-| Line coverage of the RTL by the top-level testbench | 90% | 97.4% (3,346 of 3,435 lines; 99.6% without the 76 waived); unit testbenches 91.5% (2,731 of 2,984) (23ede0e: 97.4%, units 91.1%) (2.0: 97.0%, 2,641 of 2,722; units 95.9%) | yes | release run `make coverage`, ed34a7c |
-| Smoke test on the synthesized netlist | bit exact at the pins, fails on a bad netlist | bit exact, 4,746 words, without the accumulator's internal-probe checks; fails with one output LUT inverted | yes | release run `make netlist`, ed34a7c; failure shown in `runs/netlist-smoke.md`, c341e0a |
-| Four-state run (Icarus) | no X or Z on a control output after reset | none on 92 control signals of the top level (d61bd14: 94; 2.0: 80), 103 watched signals (d61bd14: 104; 2.0: 90) and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, ed34a7c; failure in `runs/release-2.0.md`, 1571828 |
-| Planted faults | every one caught | 17 of 17 (2.0: 10 of 10), among them three in the trainer, two in the supervisor's pattern state and training control and two in the receive constraints; one more row recorded as equivalent | yes | release run, ed34a7c |
-| Resources | the device | 52,985 of 83,640 logic cells (TRELLIS_COMB, 63%), 49,437 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D (b6921ff: 53,014 cells, 49,429 FF; 23ede0e: 52,970 cells, 49,391 FF; 2.0: 44,962 cells, 44,529 FF) | yes | release run, seed 1, ed34a7c |
-| CI time | about 20 minutes, at most 180 | 33 min 34 s from a clean clone of ed34a7c with an empty HOME while the release run's routed seeds, a second release run and placement runs shared the machine; 29 min 56 s from a clean clone of 4af51aa with an empty HOME beside a release run's routed seeds; 32 min 57 s from a clean clone of bfd2bdc with an empty HOME while three routed runs shared the machine (454 model tests, 18 unit testbenches, 57 top-level tests, the four-state run and 17 planted faults); 33 min 11 s from a clean clone of c443ee9 with an empty HOME on an otherwise idle machine (by the build folder's file times: unit testbenches 2 min, top-level tests and the four-state run 10 min, synthesis 6 min, planted faults 14 min); 39 min 52 s from a clean clone of 4776c87 while the release run's checks and six routed runs shared the machine; 13 min 16 s from a clean clone of 4f1529c (febffd4: 14 min 17 s beside eight routed runs): 454 model tests, 18 unit testbenches, 53 top-level tests, the four-state run and 17 planted faults (2.0: 6 min 50 s) | under 180 minutes; over the 20 aimed at, known issue 33 | `.ci/run`, bfd2bdc and c443ee9 |
+| Line coverage of the RTL by the top-level testbench | 90% | 97.4% (3,350 of 3,439 lines; 99.6% without the 76 waived); unit testbenches 91.5% (2,735 of 2,988) (23ede0e: 97.4%, units 91.1%) (2.0: 97.0%, 2,641 of 2,722; units 95.9%) | yes | release run `make coverage`, 3e8bf8f |
+| Smoke test on the synthesized netlist | bit exact at the pins, fails on a bad netlist | bit exact, 4,746 words, without the accumulator's internal-probe checks; fails with one output LUT inverted | yes | release run `make netlist`, 3e8bf8f; failure shown in `runs/netlist-smoke.md`, c341e0a |
+| Four-state run (Icarus) | no X or Z on a control output after reset | none on 92 control signals of the top level (d61bd14: 94; 2.0: 80), 103 watched signals (d61bd14: 104; 2.0: 90) and the pins; fails with the reset of `cfg_ab_offset_valid` removed | yes | release run, 3e8bf8f; failure in `runs/release-2.0.md`, 1571828 |
+| Planted faults | every one caught | 17 of 17 (2.0: 10 of 10), among them three in the trainer, two in the supervisor's pattern state and training control and two in the receive constraints; one more row recorded as equivalent | yes | release run, 3e8bf8f |
+| Resources | the device | 53,194 of 83,640 logic cells (TRELLIS_COMB, 63%; 236 of them the multipliers' constant drivers), 49,441 FF, 146 of 208 DP16KD, 126 of 156 MULT18X18D (ed34a7c: 52,985 cells, 49,437 FF; b6921ff: 53,014 cells, 49,429 FF; 23ede0e: 52,970 cells, 49,391 FF; 2.0: 44,962 cells, 44,529 FF) | yes | release run, seed 4, 3e8bf8f |
+| CI time | about 20 minutes, at most 180 | 31 min 46 s from a clean clone of 0430c12 with an empty HOME beside the release run's last checks and routed seeds; 30 min 2 s from a clean clone of 6c8b850 with an empty HOME beside two release runs; 33 min 34 s from a clean clone of ed34a7c with an empty HOME while the release run's routed seeds, a second release run and placement runs shared the machine; 29 min 56 s from a clean clone of 4af51aa with an empty HOME beside a release run's routed seeds; 32 min 57 s from a clean clone of bfd2bdc with an empty HOME while three routed runs shared the machine (454 model tests, 18 unit testbenches, 57 top-level tests, the four-state run and 17 planted faults); 33 min 11 s from a clean clone of c443ee9 with an empty HOME on an otherwise idle machine (by the build folder's file times: unit testbenches 2 min, top-level tests and the four-state run 10 min, synthesis 6 min, planted faults 14 min); 39 min 52 s from a clean clone of 4776c87 while the release run's checks and six routed runs shared the machine; 13 min 16 s from a clean clone of 4f1529c (febffd4: 14 min 17 s beside eight routed runs): 454 model tests, 18 unit testbenches, 53 top-level tests, the four-state run and 17 planted faults (2.0: 6 min 50 s) | under 180 minutes; over the 20 aimed at, known issue 33 | `.ci/run`, 0430c12, bfd2bdc and c443ee9 |
 
 ## Known issues
 
@@ -266,35 +271,35 @@ Each entry gives the figure, the cause and what was tried.
    it. With the figure, `make pnr HOLD_SKEW_NS=<figure>` judges every
    endpoint.
 2. **Routing does not finish on every seed, so the release's timing
-   target is not shown for ed34a7c.** The target is every clock and 0.5
+   target is not shown for 3e8bf8f.** The target is every clock and 0.5
    ns of core setup slack on all four seeds, all four reported. In the
-   release run of ed34a7c (`runs/pnr-23-release-3.0-run7.md`) seeds 1, 2
-   and 3 routed in 105, 93 and 170 minutes and keep 1.177, 1.339 and
-   0.871 ns (worst: the first analysis bank's hop output enable on seed
-   3, 8.9 ns of routing); seed 4 still had 33,273 arcs in the router's queue after 3.1 h
-   of routing (11,283 s), 12.5 s per thousand iterations, and was stopped
-   for landing. The
-   routing time follows the placement's half-perimeter wire length:
-   617,694 to 680,892 tile lengths over the four seeds of 4af51aa, which
-   order their routing exactly, and 600,350, 615,694, 619,290 and 672,812
-   on ed34a7c, whose wider regions were the only one of eight floorplans
-   placed with less wire on every seed (`runs/pnr-22-routing-demand.md`).
-   The seeds differ mostly in nets longer than 20 tiles and in where the
-   centre and right units settle; with 80% of the multipliers and 70% of
-   the block RAM in use, a unit's multipliers sit far apart along their
-   rows. In the last hours of a slow seed (seed 2 of 4af51aa, routed
-   again with router1's debug output) the device-wide constant-zero net
-   led the rerouted arcs, its sinks in the multiplier rows: each
-   multiplier block has eight static control pins tied to nextpnr's two
-   constant nets. Local constant drivers for all eight pins left the
-   fixed-function cells unplaceable (7b08808, stopped; likely because the two multipliers
-   of a block share their clock-enable and reset pins) and were taken out;
-   local drivers for the four sign and source pins placed normally but
-   were not routed. The last run that routed all four seeds, 23ede0e, met
-   the target (1.094 to 1.431 ns, `runs/pnr-18-release-3.0-run4.md`).
-   Three release runs since (b6921ff, 4af51aa, ed34a7c), each after a
+   release run of 3e8bf8f (`runs/pnr-25-release-3.0-run11.md`) seeds 1
+   and 4 routed in 94 and 64 minutes and keep 0.775 and 1.571 ns (worst:
+   the register file's read word, 7.7 ns of routing on seed 1); seeds 2
+   and 3 were stopped for landing after 2.2 hours of routing with 52,054
+   and 41,462 arcs still queued. The routing time follows the
+   placement's half-perimeter wire length (`runs/pnr-22-routing-demand.md`)
+   and the number of sinks on nextpnr's two device-wide constant nets.
+   With router1's debug output on a slow seed of 4af51aa the constant-zero
+   net led the arcs rerouted in the last hours. 6c8b850 took 893 of its
+   2,332 routed sinks off (each multiplier's sign and source pins from
+   LUTs of its own, and the carry feed-ins of a constant 0 with INIT 0 and
+   no input, floorplan document, Constant nets), and its seed 4, with
+   about the wire of ed34a7c's seed 4 that was unfinished after 3.1 hours,
+   routed in 117 minutes (`runs/release-3.0-run10.md`). The placements
+   still differ by seed: 593,837 to 641,116 tile lengths on 3e8bf8f,
+   where the two seeds with the most wire are the unfinished ones. What
+   stays on the constant nets is each multiplier's CE0, CE1, RST0 and
+   CLK2, which the two multipliers of a DSP slice share (local drivers
+   for them left the static placer's legalisation without end, 7b08808),
+   the LUT RAMs' unused address inputs and the feed-ins of a carry-in of
+   1. The last run that routed all four seeds, 23ede0e, met the target
+   (1.094 to 1.431 ns, `runs/pnr-18-release-3.0-run4.md`). Five release
+   runs since (b6921ff, 4af51aa, ed34a7c, 6c8b850, 3e8bf8f), each after a
    different mend (the defects' fixes, the register file's write check,
-   wider regions), left at least one seed unfinished.
+   wider regions, fewer constant sinks, the filter banks' registered
+   enables), left at least one seed unfinished, and 6c8b850 also missed
+   the core clock by 0.274 ns on seed 4.
 3. **I/O budgets rest partly on assumed figures.** The global clock network
    delay (assumed 1.0 to 3.0 ns), the board's flight times, the SPI
    master's setup and clock-to-output, the DELAYF step, the cards' and the
@@ -534,8 +539,9 @@ Each entry gives the figure, the cause and what was tried.
     clean clone of c443ee9 with an empty HOME passed in 33 min 11 s on an
     otherwise idle machine, from bfd2bdc, with four more top-level
     tests, in 32 min 57 s beside three routed runs, from 4af51aa in
-    29 min 56 s beside a release run's routed seeds, and from ed34a7c in
-    33 min 34 s beside two release runs, against 13 min 16 s
+    29 min 56 s beside a release run's routed seeds, from ed34a7c in
+    33 min 34 s beside two release runs, and from 0430c12 in 31 min 46 s
+    beside a release run, against 13 min 16 s
     from 4f1529c earlier. The
     planted faults, which run one at a time with their baselines, took 14
     of those minutes, the top-level tests and the four-state run 10 and
