@@ -142,10 +142,11 @@ word elsewhere) counts once in CNT_FRAME_ERR. A card's clock that stops or retur
 add frame errors as well, in a number that is not specified. A clock
 whose toggle shows no edge for 48 core clocks (0.52 us), which a pause of
 45 core clocks or more can do depending on its phase, is taken as lost. A
-shorter pause is no loss, unless the card's read leaves its window during
-it (a late card whose lag and pause add up to more than six samples),
-which counts as a clock loss (the link I/O document, Read point and
-slips). The card's sampling runs on through a pause. Once the pause has left the
+shorter pause is no loss when the card's lag behind the other card and
+the pause add up to six samples or less. When they add up to more, the
+card's read can leave its window during the pause, depending on its
+phase, and that counts as a clock loss (the link I/O document, Read point
+and slips). The card's sampling runs on through a pause. Once the pause has left the
 clock toggle quiet for seven core clocks, which a pause of four core
 clocks or more can do, the link restarts as soon as the clock is back, as
 after a lost lock, and no sample of the resumed stream is read. A shorter

@@ -525,8 +525,9 @@ clocks is also counted as a clock loss and not as a slip.
 
 A clock that pauses and comes back before the loss time is no loss,
 unless the card's read leaves its window during the pause: a late card
-whose lag and pause add up to more than six samples slips while the toggle
-is quiet, and that slip counts as a clock loss, as above. Otherwise the
+whose lag and pause add up to more than six samples can slip while the
+toggle is quiet, depending on the pause's phase, and that slip counts as a
+clock loss, as above. Otherwise the
 card's sampling ran on, so its stream resumes ahead of the receiver's
 index. A pause that leaves the toggle quiet for seven core clocks (the
 toggle normally changes every four, so a pause of four core clocks or more
